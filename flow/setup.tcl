@@ -101,7 +101,8 @@ proc sync_stages {} {
 
 # SI of every scan flop is tied low until the chains are stitched, by one
 # tie cell for the flops in each square of the given side, placed at the
-# first of them.
+# first of them. The tie cell and its net have names of their own, since a
+# netlist with an instance and a net of one name does not read back.
 proc tie_scan_inputs {side} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_[string map {VT {}} [lindex $::vt_list 0]]]
@@ -113,7 +114,7 @@ proc tie_scan_inputs {side} {
     set square [expr {$x / $step}]_[expr {$y / $step}]
     if {![dict exists $ties $square]} {
       set tie [odb::dbInst_create $block $master scan_tie_$square]
-      set net [odb::dbNet_create $block scan_tie_$square]
+      set net [odb::dbNet_create $block scan_tie_net_$square]
       [$tie findITerm L] connect $net
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
