@@ -130,10 +130,16 @@ foreach clock {clk hclk} {
   $buffer setPlacementStatus PLACED
 }
 
-# The enables now reach every copy.
+# The enables now reach every copy. The test enables are constants under
+# the functional case analysis, and design repair would pass their nets by
+# (slews of 1,160 ps at the copies' SE pins in the first tree), so the case
+# analysis is lifted for this repair.
 global_connect
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports test_se]
 repair_design -slew_margin 20 -cap_margin 20
+read_sdc constraints/func.sdc
 detailed_placement
 
 # CLOCK TREE
@@ -208,6 +214,88 @@ foreach entry $macro_pins {
   puts [format "%s: %s beside %s, %.1f um away" [$macro getName] [$buffer getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
+# PORT BUFFERS BACK AT THEIR PINS
+# The tree builder moves the buffer placed at each clock pin some 130 um
+# into the core, and the port's driving cell then drives that wire (96.5 ps
+# with a 214 ps slew at SS in the first tree). Back at the pin, the buffer
+# drives the wire instead.
+foreach clock {clk hclk} {
+  set buffer [$block findInst clkbuf_pin_$clock]
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + round(1.0 * $dbu)}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree existed. A link
+# between neighbours under different leaf nets carries their skew on a path
+# with no logic, and most of the first tree's 16,566 hold cells sat on such
+# links. Each chain keeps its flops but takes them leaf net by leaf net: the
+# leaf nets in the order of their first flop in the stitched chain, the
+# flops of each in their stitched order. Every stage inverts, so a chain's
+# parity is unchanged.
+proc leaf_reorder {block table_in table_out} {
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+  set chains [dict create]
+  set in [open $table_in]
+  gets $in
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] chain position name clock inverting
+    if {![dict exists $by_name $name]} {
+      error "chain $chain position $position: no scan flop $name"
+    }
+    dict lappend chains $chain [list [dict get $by_name $name] $clock]
+  }
+  close $in
+
+  set out [open $table_out w]
+  puts $out "chain\tposition\tinstance\tclock\tinverting"
+  set links 0
+  dict for {chain entries} $chains {
+    set groups [dict create]
+    foreach entry $entries {
+      lassign $entry inst clock
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
+    }
+    set order [concat {*}[dict values $groups]]
+    incr links [expr {[dict size $groups] - 1}]
+
+    # The net at the stitched chain's head, which test_si drives
+    set previous [[[lindex $entries 0 0] findITerm SI] getNet]
+    set position 0
+    foreach entry $order {
+      lassign $entry inst clock
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $out [join [list $chain $position [string map {\\ {}} [$inst getName]] $clock 1] \t]
+      incr position
+    }
+    set buffer {}
+    foreach iterm [[[$block findBTerm "test_so\[$chain\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "test_so\[$chain\] is not driven by a buffer"
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $previous
+  }
+  close $out
+  return $links
+}
+set links [leaf_reorder $block $report_dir/scan_chains.tsv $report_dir/scan_chains_cts.tsv]
+puts "scan chains reordered by leaf net: $links links between leaf nets"
+
 # Clock buffers join the supplies before legalization.
 global_connect
 detailed_placement
@@ -278,6 +366,7 @@ set summary [open $report_dir/cts_summary.rpt w]
 puts $summary [format "cells                 %d (%d before the tree)" $cells $cells_before]
 puts $summary [format "clock buffers         %d" $clock_cells]
 puts $summary [format "clock gates           %d (%d copies)" $gates $copies]
+puts $summary [format "scan links across leaf nets %d" $links]
 puts $summary [format "SLVT cells            %d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
 puts $summary "setup WNS, SS         [report_value {report_worst_slack -max -digits 1}] ps"
 puts $summary "setup TNS, SS         [report_value {report_tns -max -digits 1}] ps"

@@ -15,6 +15,9 @@ global_connect
 # the router's patches.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
+# The routed netlist, for the scan shift simulation; macros stay black
+# boxes and taps and fill are empty cells.
+write_verilog $flow_dir/final.v
 
 # REPORTS
 set fill 0

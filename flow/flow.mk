@@ -102,8 +102,13 @@ $(FLOW)/grt.odb: $(FLOW)/grt.stamp
 	$(call openroad_step,global_route,flow/global_route.tcl)
 	@cat $(FLOW)/reports/global_route_summary.rpt
 
+# Detailed routing is most of the build, and runs on its own with more
+# threads; the count is pinned, so that runs repeat.
+ROUTE_THREADS ?= 12
 $(FLOW)/route.odb: $(FLOW)/route.stamp
-	$(call openroad_step,route,flow/route.tcl)
+	@echo "openroad flow/route.tcl > $(FLOW)/route.log ($(ROUTE_THREADS) threads)"
+	@THREADS=$(ROUTE_THREADS) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/route.tcl > $(FLOW)/route.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLOW)/route.log | tail -5; exit 1; }
 	@cat $(FLOW)/reports/route_summary.rpt
 
 # Fill, then the database, the DEF and the GDS
@@ -238,7 +243,7 @@ signoff: $(FLOW)/final.gds
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(CHECK_MAKE) $$check CLOCK_STAGE=final || failed="$$failed $$check"; \
+	  $(CHECK_MAKE) $$check CLOCK_STAGE=final SCAN_NETLIST=$(FLOW)/final.v SCAN_TABLE=$(FLOW)/reports/scan_chains_cts.tsv || failed="$$failed $$check"; \
 	done; \
 	echo "=== signoff run"; \
 	wait $$run || failed="$$failed signoff-run"; \
@@ -248,20 +253,22 @@ signoff: $(FLOW)/final.gds
 
 # SCAN AND FOUR-STATE SIMULATIONS
 # Scan shift runs on the stitched netlist, or on a later one given as
-# SCAN_NETLIST, whose chains must still be those of the chain table.
+# SCAN_NETLIST with the chain table that holds for it: the tree stage
+# reorders the chains and writes scan_chains_cts.tsv.
 SCAN_NETLIST ?= $(FLOW)/scan.v
+SCAN_TABLE ?= $(FLOW)/reports/scan_chains.tsv
 SCAN_CASE := $(BUILD)/scan_shift_case
 FOUR_STATE_CASE := $(BUILD)/four_state_case
 
 scan-shift: $(FLOW)/scan.odb
-	scripts/scan_shift.sh $(SCAN_NETLIST) $(FLOW)/reports/scan_chains.tsv $(BUILD)/scan_shift
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_TABLE) $(BUILD)/scan_shift
 
 # The simulation must fail on chain 5 alone when a copy of the netlist has
 # that chain broken halfway. This target passes only when it does.
 scan-shift-case: $(FLOW)/scan.odb
 	@mkdir -p $(SCAN_CASE)
-	@python3 tests/cases/scan_break_chain.py $(SCAN_NETLIST) $(FLOW)/reports/scan_chains.tsv $(SCAN_CASE)/broken.v 5
-	@if scripts/scan_shift.sh $(SCAN_CASE)/broken.v $(FLOW)/reports/scan_chains.tsv $(SCAN_CASE)/sim > $(SCAN_CASE)/scan_shift.log 2>&1; then \
+	@python3 tests/cases/scan_break_chain.py $(SCAN_NETLIST) $(SCAN_TABLE) $(SCAN_CASE)/broken.v 5
+	@if scripts/scan_shift.sh $(SCAN_CASE)/broken.v $(SCAN_TABLE) $(SCAN_CASE)/sim > $(SCAN_CASE)/scan_shift.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; exit 1; \
 	elif grep -E "^chain +5 .*FAIL" $(SCAN_CASE)/scan_shift.log && grep "^SCAN SHIFT FAIL: 1 of" $(SCAN_CASE)/scan_shift.log; then \
 	  echo "scan shift failed on the broken chain, as it must"; \

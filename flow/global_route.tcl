@@ -6,6 +6,7 @@ read_sdc constraints/func.sdc
 set_parasitics
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # LAYERS
 # Clocks stay on M5 and M6, where the tree was estimated. A quarter of
@@ -30,6 +31,34 @@ if {[file exists $congestion]} {
 if {$overflow > 0} {
   write_db $flow_dir/grt_overflow.odb
   error "global route left $overflow overflowing gcells, see $congestion and grt_overflow.odb"
+}
+
+# TIMING REPAIR
+# Global-route parasitics took the first tree from -5.7 to -54.6 ps of
+# setup at SS and from +8.2 to -47.0 ps of hold at FF. Repair runs here on
+# them, setup in func and hold in both modes as at the tree, and the cells
+# it moves or adds are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+unset_dont_use [get_lib_cells */HB*xp67_*]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/func.sdc
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [llength [regexp -all -inline {violation type:} [exec cat $congestion]]]
+}
+if {$overflow > 0} {
+  write_db $flow_dir/grt_overflow.odb
+  error "global route after repair left $overflow overflowing gcells, see $congestion and grt_overflow.odb"
 }
 
 # ANTENNAS

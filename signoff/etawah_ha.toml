@@ -1,5 +1,7 @@
 include = ["signoff/etawah_ha.limits.toml", "signoff/etawah_ha.sources.toml"]
 design = "designs/etawah_ha.json"
+# About 120,000 cells after the tree: every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"
