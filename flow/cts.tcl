@@ -229,12 +229,17 @@ foreach clock {clk hclk} {
 # SCAN CHAINS BY LEAF
 # The chains were stitched by location before the tree existed. A link
 # between neighbours under different leaf nets carries their skew on a path
-# with no logic, and most of the first tree's 16,566 hold cells sat on such
-# links. Each chain keeps its flops but takes them leaf net by leaf net: the
-# leaf nets in the order of their first flop in the stitched chain, the
-# flops of each in their stitched order. Every stage inverts, so a chain's
-# parity is unchanged.
-proc leaf_reorder {block table_in table_out} {
+# with no logic. Each chain keeps its flops and its stitched order, but from
+# each flop it first takes the nearest flop on the same leaf net among the
+# next few of the chain, if one lies close by. Taking each leaf net whole
+# cut the links across leaf nets from 19,924 to 5,290 but made the links
+# five times as long (199 mm against 41 mm), and global routing then
+# stopped converging.
+set chain_window 32
+set chain_reach 5.0     ;# um
+
+proc leaf_reorder {block table_in table_out window reach} {
+  set radius [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set by_name [dict create]
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -249,21 +254,43 @@ proc leaf_reorder {block table_in table_out} {
     if {![dict exists $by_name $name]} {
       error "chain $chain position $position: no scan flop $name"
     }
-    dict lappend chains $chain [list [dict get $by_name $name] $clock]
+    set inst [dict get $by_name $name]
+    lassign [$inst getLocation] x y
+    dict lappend chains $chain [list $inst $clock $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
   close $in
 
   set out [open $table_out w]
   puts $out "chain\tposition\tinstance\tclock\tinverting"
   set links 0
+  set wire 0
   dict for {chain entries} $chains {
-    set groups [dict create]
-    foreach entry $entries {
-      lassign $entry inst clock
-      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
+    set current [lindex $entries 0]
+    set remaining [lrange $entries 1 end]
+    set order [list $current]
+    while {[llength $remaining] > 0} {
+      lassign $current inst clock x y leaf
+      set pick 0
+      set best inf
+      set limit [expr {min($window, [llength $remaining])}]
+      for {set index 0} {$index < $limit} {incr index} {
+        lassign [lindex $remaining $index] other other_clock other_x other_y other_leaf
+        if {$other_leaf ne $leaf} continue
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance <= $radius && $distance < $best} {
+          set best $distance
+          set pick $index
+        }
+      }
+      set next [lindex $remaining $pick]
+      set remaining [lreplace $remaining $pick $pick]
+      if {[lindex $next 4] ne $leaf} {
+        incr links
+      }
+      incr wire [expr {abs([lindex $next 2] - $x) + abs([lindex $next 3] - $y)}]
+      lappend order $next
+      set current $next
     }
-    set order [concat {*}[dict values $groups]]
-    incr links [expr {[dict size $groups] - 1}]
 
     # The net at the stitched chain's head, which test_si drives
     set previous [[[lindex $entries 0 0] findITerm SI] getNet]
@@ -291,10 +318,10 @@ proc leaf_reorder {block table_in table_out} {
     $input connect $previous
   }
   close $out
-  return $links
+  return [list $links [expr {$wire / double([$block getDbUnitsPerMicron])}]]
 }
-set links [leaf_reorder $block $report_dir/scan_chains.tsv $report_dir/scan_chains_cts.tsv]
-puts "scan chains reordered by leaf net: $links links between leaf nets"
+lassign [leaf_reorder $block $report_dir/scan_chains.tsv $report_dir/scan_chains_cts.tsv $chain_window $chain_reach] links chain_wire
+puts [format "scan chains reordered: %d links across leaf nets, %.0f um between flops" $links $chain_wire]
 
 # Clock buffers join the supplies before legalization.
 global_connect
@@ -366,7 +393,7 @@ set summary [open $report_dir/cts_summary.rpt w]
 puts $summary [format "cells                 %d (%d before the tree)" $cells $cells_before]
 puts $summary [format "clock buffers         %d" $clock_cells]
 puts $summary [format "clock gates           %d (%d copies)" $gates $copies]
-puts $summary [format "scan links across leaf nets %d" $links]
+puts $summary [format "scan links across leaf nets %d (%.0f um between flops)" $links $chain_wire]
 puts $summary [format "SLVT cells            %d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
 puts $summary "setup WNS, SS         [report_value {report_worst_slack -max -digits 1}] ps"
 puts $summary "setup TNS, SS         [report_value {report_tns -max -digits 1}] ps"
