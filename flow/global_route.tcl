@@ -34,13 +34,15 @@ if {$overflow > 0} {
 }
 
 # TIMING REPAIR
-# Global-route parasitics took the first tree from -5.7 to -54.6 ps of
-# setup at SS and from +8.2 to -47.0 ps of hold at FF. Repair runs here on
-# them, setup in func and hold in both modes as at the tree, and the cells
-# it moves or adds are routed again incrementally.
+# Hold is repaired here on global-route parasitics, in both modes as at the
+# tree, and the cells it adds are routed incrementally. Setup is left to
+# the routed database's extracted parasitics: with the first chain order
+# the global-route estimate read -370.6 ps against -0.8 ps after the tree,
+# and setup repair on it made no move in ten minutes.
 estimate_parasitics -global_routing
+report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $report_dir/global_route_timing_unrepaired.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/shift.sdc
