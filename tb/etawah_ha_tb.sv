@@ -852,6 +852,118 @@ module etawah_ha_tb;
     wait_idle();
   endtask
 
+  // A read takes an odd entry only while no even entry is free or the even payload bank is read
+  // in its T1 cycle. Socket 0's reads fill the even entries and socket 1's held reads and WBs
+  // the odd entries up to 23, then the even ones are freed. In each case socket 1's read P hits,
+  // and socket 0's read T of a line that socket 1 owns is sent so that T's T1 cycle is the one in
+  // which P's payload is read. With P's answer 12 edges after its snoop and its data 7 edges
+  // after that answer, P's payload read is three edges before its data, which is the edge that
+  // accepts T: T is sent after edge snoop + 15. Offsets of -2 to 2 edges cover a slip of the
+  // count. Socket 1 then writes T's line back across T, so the crossing drain names entry 25.
+  task automatic crossing_in_entry_25();
+    line_t  evens[16];
+    line_t  odds[8];
+    line_t  held[4];
+    line_t  pacer;
+    line_t  target;
+    longint start;
+    longint snoop_at;
+    longint data_at;
+    int     reached;
+    int     waited;
+
+    wait_idle();
+    set_timing(0, 60, 60, 250, 250);
+    set_timing(1, 60, 60, 1500, 1500);
+    set_grant_timing(1, 1, 1, 1500, 1500);
+    for (int k = 0; k < 16; k++) begin
+      evens[k] = region_line(52, k);
+      sockets[0].read(evens[k], OP_RD_SHARED);
+    end
+    for (int k = 0; k < 8; k++)
+      odds[k] = region_line(52, 16 + k);
+    for (int k = 0; k < 4; k++) begin
+      held[k] = region_line(52, 24 + k);
+      sockets[1].preload_dirty(held[k], 1);
+    end
+
+    // every even entry taken before any data leaves, then the odd entries
+    waited = 0;
+    foreach (evens[k])
+      while (!reference.read_started(evens[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("read of %s did not start", hex_line(evens[k])));
+      end
+    foreach (odds[k])
+      sockets[1].read(odds[k], OP_RD_SHARED);
+    foreach (odds[k])
+      while (!reference.read_started(odds[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 300)
+          fail($sformatf("read of %s did not start", hex_line(odds[k])));
+      end
+    foreach (held[k])
+      sockets[1].writeback(held[k]);
+    foreach (held[k])
+      while (!reference.grant_edge_of.exists(held[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 300)
+          fail($sformatf("WB of %s was not granted", hex_line(held[k])));
+      end
+    read_status_expect_live(28, "16 even and 12 odd entries held");
+
+    // the even entries free, the odd ones up to 23 stay live
+    foreach (evens[k])
+      while (!reference.ack_edge_of.exists(evens[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 1000)
+          fail($sformatf("no CompAck for %s", hex_line(evens[k])));
+      end
+    cycles(20);
+    read_status_expect_live(12, "odd entries up to 23 held");
+    set_timing(0, 12, 12, 8, 8);
+    set_timing(1, 12, 12, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+
+    reached = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      pacer = evens[offset + 2];
+      target = region_line(53, 64 * (offset + 2) + 40);
+      sockets[1].preload_dirty(target, 1);
+      start = edge_count;
+      sockets[1].read(pacer, OP_RD_SHARED);
+      waited = 0;
+      while (!(reference.snoop_edge_of[pacer] > start)) begin
+        cycles(1);
+        waited++;
+        if (waited > 100)
+          fail($sformatf("no snoop of %s", hex_line(pacer)));
+      end
+      snoop_at = reference.snoop_edge_of[pacer];
+      wait_edge(snoop_at + 15 + offset);
+      sockets[0].read(target, OP_RD_UNIQUE);
+      cycles(1);
+      sockets[1].writeback(target);
+      wait_data(0, target, data_at);
+      wait_data(1, pacer, data_at);
+      if (!reference.grant_crossed[target])
+        fail($sformatf("WB of %s was not granted into the read's entry", hex_line(target)));
+      if (reference.snoop_entry_of[target] == 25)
+        reached++;
+      note($sformatf("crossing read sent %0d edges after the pacing snoop took entry %0d", 15 + offset,
+                     reference.snoop_entry_of[target]));
+      cycles(30);
+    end
+    wait_idle();
+    if (reached == 0)
+      fail("bench: no crossing read took entry 25");
+  endtask
+
   task automatic test_crossing();
     int     index;
     longint rsp_i_wb_start;
@@ -903,6 +1015,9 @@ module etawah_ha_tb;
           wb_overtakes_answer_case(index, hit[0], mask_kind, overtake_holds[h]);
           index++;
         end
+
+    // a crossing read in entry 25
+    crossing_in_entry_25();
 
     note($sformatf("%0d WBs granted into read entries, %0d RspIWb answers", reference.crossings - crossings_start,
                    sockets[1].rsp_i_wb_sent - rsp_i_wb_start));
