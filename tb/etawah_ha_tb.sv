@@ -1028,6 +1028,63 @@ module etawah_ha_tb;
   endtask
 
   // CHAIN
+  // Socket 2's read of L is chained behind socket 1's, and socket 0's read of M waits at the head
+  // of the read queue, both for a snoop credit, when socket 1's CompAck frees L. The credits are
+  // then returned one at a time. The chained read and the new one are ready in the same cycle,
+  // so the first credit must go to the chained read. M is of L's set, or of another set.
+  task automatic restart_meets_new_read(int variant);
+    line_t  line;
+    line_t  other;
+    line_t  fillers[$];
+    longint data_at;
+    longint first_snoop;
+    int     waited;
+
+    line = region_line(55, 64 * variant + 11);
+    other = region_line(55, 64 * (variant + 4) + (variant == 0 ? 11 : 12));
+    set_timing(1, 12, 12, 300, 300);
+    sockets[1].read(line, OP_RD_SHARED);
+    wait_data(1, line, data_at);
+    first_snoop = reference.snoop_edge_of[line];
+    sockets[2].read(line, OP_RD_SHARED);
+    cycles(30);
+    set_timing(1, 12, 12, 8, 8);
+
+    // socket 0's reads of other lines take every snoop credit, and M waits for one
+    knobs.hold_credit_returns = 1'b1;
+    for (int i = 0; i < u_mesh.block_credits[0]; i++)
+      fillers.push_back(region_line(56, 64 * (16 * variant + i) + 20 + i));
+    foreach (fillers[i])
+      sockets[0].read(fillers[i], OP_RD_SHARED);
+    waited = 0;
+    while (u_mesh.block_credits[0] != 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%0d snoop credits left after %0d reads", u_mesh.block_credits[0], fillers.size()));
+    end
+    sockets[0].read(other, OP_RD_SHARED);
+    while (!reference.ack_edge_of.exists(line) || reference.ack_edge_of[line] < data_at) begin
+      cycles(1);
+      waited++;
+      if (waited > 600)
+        fail($sformatf("no CompAck for %s", hex_line(line)));
+    end
+    cycles(20);
+    if (reference.snoop_edge_of[line] != first_snoop || reference.read_started(other))
+      fail($sformatf("a read started without a snoop credit (%s or %s)", hex_line(line), hex_line(other)));
+
+    u_mesh.return_credit(0);
+    cycles(20);
+    if (reference.read_started(other))
+      fail($sformatf("read of %s took the one snoop credit ahead of the chained read of %s", hex_line(other),
+                     hex_line(line)));
+    if (reference.snoop_edge_of[line] == first_snoop)
+      fail($sformatf("chained read of %s did not start on the returned snoop credit", hex_line(line)));
+    knobs.hold_credit_returns = 1'b0;
+    wait_idle();
+  endtask
+
   task automatic test_chain();
     line_t  line;
     longint data_at;
@@ -1120,6 +1177,10 @@ module etawah_ha_tb;
     end
     set_grant_timing(1, 1, 1, 1, 1);
     set_timing(1, 12, 12, 8, 8);
+
+    // a chained read and a new read meet at one returned snoop credit
+    for (int variant = 0; variant < 2; variant++)
+      restart_meets_new_read(variant);
     set_ctrl(8'h03, 1'b0);
   endtask
 

@@ -133,6 +133,12 @@ module ha_mesh_stop
     extra_pulses[channel] += count;
   endfunction
 
+  // one held credit goes back at once, and the others stay held
+  function automatic void return_credit(int channel);
+    void'(credit_due[channel].pop_front());
+    extra_pulses[channel]++;
+  endfunction
+
   // The block's counters start at 0, and our own return follows the block's timing after a reset.
   function automatic logic credit_pulse(int channel);
     longint next_edge;
