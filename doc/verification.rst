@@ -153,7 +153,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        least one RspIWb and ten crossings must occur. In the cases with
        partial masks every write beat crosses the pins 12 cycles after its
        command, so the crossing's data must wait for the beat too. Then the
-       merge base, WB during read and overtaken answer cases below.
+       merge base, WB during read, overtaken answer and entry 25 cases
+       below.
      - R2, R3, R5, R8 (base revision), R17, m1
    * - chain
      - A second read of a line before the first one's CompAck, with a WB
@@ -161,7 +162,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        from three cycles before to five after the CompAck that frees the
        line, beside a request to another line; the requester's own WB from
        three cycles before to one after its CompAck, with reads behind it
-       to take an entry freed too early; then the slow WbData case below.
+       to take an entry freed too early; then the slow WbData and single
+       snoop credit cases below.
      - R4, R14, m2, m3, m4
    * - partial_wb
      - Partial WBs on a clean hit, on a dirty hit, on misses through the
@@ -233,8 +235,9 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        dirty answers and CompAcks, and more dirty lines; 10,000 cycles.
      - R2
 
-The twelve runs take about 9 s together in ``make sim``, against a limit
-of 40 s.
+The twelve runs take about 10 s together in ``make sim`` (10.1 s with the
+bench of commit 3e3fa89), against a limit of 40 s. Sign-off allows no
+more than twelve runs, so new cases join an existing run.
 
 Conflict and reset cases
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -385,6 +388,49 @@ held CompAcks). With the socket models allowed to send a WB during their
 own read, the reference model stops the crossing run at ``fab_req_in``,
 and with the release window narrowed to 4 ``clk`` plus 4 ``hclk`` cycles
 the core_reset run fails on an ERROR 25.1 ns after the release.
+
+Mutant cases
+^^^^^^^^^^^^
+
+These cases answer survivors of sign-off's mutant check. The first relies
+on the pipeline's timing, which its comment in the bench states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 48 24
+
+   * - case
+     - run
+     - what it does and what must hold
+     - survivor
+   * - entry 25
+     - crossing
+     - Socket 0's reads take the 16 even entries, and socket 1's reads
+       and WBs, held for 1,500 cycles, take the odd entries 1 to 23. Then
+       the even entries are freed, so 12 entries are live. A read takes an
+       odd entry only when no even entry is free or the even payload bank
+       is read in its T1 cycle. Socket 1's read P hits, its answer is
+       accepted 12 edges after its snoop and its data 7 edges later, and
+       its payload is read in the cycle that starts three edges before the
+       data, at snoop + 16. Socket 0's read T, of a line that socket 1
+       owns, is accepted at snoop + 14 to snoop + 18, one case each, and
+       socket 1 writes the line back one cycle behind it. Each WB must be
+       granted into T's entry, and T must receive the merged line after
+       its drain. At least one T must take entry 25 (the snoop + 16 case
+       does).
+     - ``u_drain_pick``
+   * - single snoop credit
+     - chain
+     - Socket 2's read of L is chained behind socket 1's. The mesh stop
+       holds its credit returns, socket 0's reads of other lines take every
+       snoop credit, and socket 0's read of M waits at the head of the read
+       queue. Socket 1's CompAck then frees L, so the chained read and M
+       both wait for a credit, and are ready in the same cycle when one
+       comes back. After one credit the chained read must have sent its
+       snoop and M must not have started, as the interface specification
+       orders them (Where requests meet). M is in L's set, then in another
+       set.
+     - ``slot_pending`` in ``take_read``
 
 Final revision cases
 ^^^^^^^^^^^^^^^^^^^^
@@ -555,6 +601,10 @@ mutants``) gives these results.
      - 29 of 30
      - 18 of 20
      - 3
+   * - a329f3c, RTL of 16f1968
+     - 29 of 30
+     - 19 of 20
+     - 2
 
 The bars are 26 of 30 and 14 of 20. Each survivor of the two earlier runs
 changed an output that no run looked at, and each now has a check of that
@@ -571,26 +621,57 @@ besides the old one:
   ahead of a waiting read case now also runs behind 13 held reads, which
   puts the waiting read in entry 1 (commit a329f3c). A copy of the RTL
   with this mutant fails the same_set run there ("snoop of 0xb738083f80
-  for socket 1, which has no read of it waiting"). The mutant check itself
-  has not been run again since.
+  for socket 1, which has no read of it waiting"), and the mutant check of
+  that bench with the RTL of 16f1968 has it caught by the same_set run.
 * ``slot_pending`` stuck at 0 in ``take_read`` lets a new read take T1 in
   the cycle in which a restart is pending but not yet chosen, against the
-  rule that the chained read starts first. The restart still takes T1 in
-  the next cycle, and a new read of the same line still chains behind it.
-  At the ports this looks like the new read of another line arriving a
-  cycle earlier, and the order between different lines is free, so we
-  found no check of the interface specification that can see it.
+  rule that the chained read starts first.
+* The survivor in ``u_drain_pick`` inverts bit 25 of input A of the
+  level-1 OR in the prefix network that picks the crossing entry whose line
+  is drained next. It changes the pick only for crossing entries 25 and
+  29.
 
-The survivor in ``u_drain_pick`` inverts a bit of the prefix network that
-picks the crossing entry whose line is drained next (bit 25 of level 1).
-It changes the pick only for crossing entries 25 and 29. Only a
-read entry has a crossing drain, and a read takes an odd entry, the lowest
-free one, only when the even payload bank is read in the cycle of its
-allocation. Entry 25 or 29 therefore needs all odd entries below it live,
-at most 23 entries live in all, an even payload read in exactly that
-cycle, and then a crossing WB into that read. We found no
-sequence at the ports that reaches this without relying on the pipeline's
-internal timing, so no run covers it.
+Both now have a case (see Mutant cases). With snoop credits in hand, the
+``slot_pending`` mutant still starts the restart a cycle later, and a new
+read of the same line still chains behind it, so at the ports the new read
+of another line only seems to have arrived a cycle earlier. When the
+chained read and the new read both wait for a snoop credit, though, the
+mutant gives the one returned credit to the new read, and the chained read
+waits for the next. The single snoop credit case checks this.
+
+Only a read entry has a crossing drain, and a read takes an odd entry, the
+lowest free one, only when no even entry is free or the even payload bank
+is read in the cycle of its allocation. Entry 25 therefore needs the odd
+entries below it live, at most 23 entries live in all, the payload read
+of an even entry's data in exactly that cycle, and then a crossing WB into
+that read. The entry 25 case builds this from the ports and relies on the
+hit latency to place the read. With the mutant, the pick is empty while
+entry 25 alone waits for its drain, so the drain engine writes set 0, way
+0 to memory under line address 0, and entry 25 is never drained.
+
+We built the bench with each mutant applied to a copy of the RTL of
+16f1968, outside the repository, and ran all twelve runs. Each copy fails
+exactly one run, at its new case, and the same runs pass on the RTL as it
+stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - copy of the RTL with the mutant
+     - RTL of 16f1968
+   * - ``u_drain_pick``, bit 25 of level 1
+     - crossing
+     - fail: memory write of 0x0000000000, which the block never received
+       dirty (cycle 10703, right after the read of the snoop + 16 case took
+       entry 25)
+     - pass, the snoop + 16 case takes entry 25
+   * - ``slot_pending`` stuck at 0
+     - chain
+     - fail: read of 0xdc99c042c0 took the one snoop credit ahead of the
+       chained read of 0xdc99c002c0 (cycle 4729, M in L's set)
+     - pass
 
 Sign-off's coverage check (``--only coverage``) reaches 100% of the RTL's
 lines (1,060 of 1,060) and 99.2% of its branches (389 of 392) over the
