@@ -856,10 +856,11 @@ module etawah_ha_tb;
   // in its T1 cycle. Socket 0's reads fill the even entries and socket 1's held reads and WBs
   // the odd entries up to 23, then the even ones are freed. In each case socket 1's read P hits,
   // and socket 0's read T of a line that socket 1 owns is sent so that T's T1 cycle is the one in
-  // which P's payload is read. With P's answer 12 edges after its snoop and its data 7 edges
-  // after that answer, P's payload read is three edges before its data, which is the edge that
-  // accepts T: T is sent after edge snoop + 15. Offsets of -2 to 2 edges cover a slip of the
-  // count. Socket 1 then writes T's line back across T, so the crossing drain names entry 25.
+  // which P's payload is read. P's answer comes 12 edges after its snoop and its data 7 edges
+  // after that, and its payload is read in the cycle that starts three edges before the data, at
+  // snoop + 16. T is sent after edge snoop + 15, so that edge snoop + 16 accepts it. Offsets of
+  // -2 to 2 edges cover a slip of the count. Socket 1 then writes T's line back across T, so the
+  // crossing drain names entry 25.
   task automatic crossing_in_entry_25();
     line_t  evens[16];
     line_t  odds[8];
@@ -1029,9 +1030,9 @@ module etawah_ha_tb;
 
   // CHAIN
   // Socket 2's read of L is chained behind socket 1's, and socket 0's read of M waits at the head
-  // of the read queue, both for a snoop credit, when socket 1's CompAck frees L. The credits are
-  // then returned one at a time. The chained read and the new one are ready in the same cycle,
-  // so the first credit must go to the chained read. M is of L's set, or of another set.
+  // of the read queue, both for a snoop credit, when socket 1's CompAck frees L. Then one credit
+  // is returned. The chained read and the new one are ready in the same cycle, so the credit
+  // must go to the chained read. M is of L's set, or of another set.
   task automatic restart_meets_new_read(int variant);
     line_t  line;
     line_t  other;
