@@ -605,6 +605,10 @@ mutants``) gives these results.
      - 29 of 30
      - 19 of 20
      - 2
+   * - 3e3fa89, RTL of 16f1968
+     - 30 of 30
+     - 20 of 20
+     - 0
 
 The bars are 26 of 30 and 14 of 20. Each survivor of the two earlier runs
 changed an output that no run looked at, and each now has a check of that
@@ -649,7 +653,7 @@ hit latency to place the read. With the mutant, the pick is empty while
 entry 25 alone waits for its drain, so the drain engine writes set 0, way
 0 to memory under line address 0, and entry 25 is never drained.
 
-We built the bench with each mutant applied to a copy of the RTL of
+We first built the bench with each mutant applied to a copy of the RTL of
 16f1968, outside the repository, and ran all twelve runs. Each copy fails
 exactly one run, at its new case, and the same runs pass on the RTL as it
 stands:
@@ -672,6 +676,10 @@ stands:
      - fail: read of 0xdc99c042c0 took the one snoop credit ahead of the
        chained read of 0xdc99c002c0 (cycle 4729, M in L's set)
      - pass
+
+Sign-off's mutant check of the bench of 3e3fa89 then found both caught,
+the first by the crossing run and the second by the chain run, and no
+survivor left in the draw (774 s on four cores).
 
 Sign-off's coverage check (``--only coverage``) reaches 100% of the RTL's
 lines (1,060 of 1,060) and 99.2% of its branches (389 of 392) over the
