@@ -878,13 +878,13 @@ module etawah_ha_tb;
     set_timing(1, 60, 60, 1500, 1500);
     set_grant_timing(1, 1, 1, 1500, 1500);
     for (int k = 0; k < 16; k++) begin
-      evens[k] = region_line(52, k);
+      evens[k] = region_line(57, k);
       sockets[0].read(evens[k], OP_RD_SHARED);
     end
     for (int k = 0; k < 8; k++)
-      odds[k] = region_line(52, 16 + k);
+      odds[k] = region_line(57, 16 + k);
     for (int k = 0; k < 4; k++) begin
-      held[k] = region_line(52, 24 + k);
+      held[k] = region_line(57, 24 + k);
       sockets[1].preload_dirty(held[k], 1);
     end
 
@@ -934,7 +934,7 @@ module etawah_ha_tb;
     reached = 0;
     for (int offset = -2; offset <= 2; offset++) begin
       pacer = evens[offset + 2];
-      target = region_line(53, 64 * (offset + 2) + 40);
+      target = region_line(58, 64 * (offset + 2) + 40);
       sockets[1].preload_dirty(target, 1);
       start = edge_count;
       sockets[1].read(pacer, OP_RD_SHARED);
