@@ -934,7 +934,7 @@ module etawah_ha_tb;
     reached = 0;
     for (int offset = -2; offset <= 2; offset++) begin
       pacer = evens[offset + 2];
-      target = region_line(58, 64 * (offset + 2) + 40);
+      target = region_line(58, 64 * (offset + 2) + 42 + offset);
       sockets[1].preload_dirty(target, 1);
       start = edge_count;
       sockets[1].read(pacer, OP_RD_SHARED);
