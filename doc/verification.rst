@@ -235,8 +235,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        dirty answers and CompAcks, and more dirty lines; 10,000 cycles.
      - R2
 
-The twelve runs take about 10 s together in ``make sim`` (10.1 s with the
-bench of commit 3e3fa89), against a limit of 40 s. Sign-off allows no
+The twelve runs take about 10 s together in ``make sim`` (8.8 s with the
+bench of commit 74df7d9), against a limit of 40 s. Sign-off allows no
 more than twelve runs, so new cases join an existing run.
 
 Conflict and reset cases
@@ -679,7 +679,11 @@ stands:
 
 Sign-off's mutant check of the bench of 3e3fa89 then found both caught,
 the first by the crossing run and the second by the chain run, and no
-survivor left in the draw (774 s on four cores).
+survivor left in the draw (774 s on four cores). Commit 74df7d9 only moves
+the entry 25 case's lines to regions and sets that the final revision's
+cases leave alone, and the two mutant copies fail there with the same
+lines. The final revision's bench (``make fwd-sim``) runs the new cases
+too, and all its twelve runs pass.
 
 Sign-off's coverage check (``--only coverage``) reaches 100% of the RTL's
 lines (1,060 of 1,060) and 99.2% of its branches (389 of 392) over the
