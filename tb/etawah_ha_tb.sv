@@ -852,6 +852,119 @@ module etawah_ha_tb;
     wait_idle();
   endtask
 
+  // A read takes an odd entry only while no even entry is free or the even payload bank is read
+  // in its T1 cycle. Socket 0's reads fill the even entries and socket 1's held reads and WBs
+  // the odd entries up to 23, then the even ones are freed. In each case socket 1's read P hits,
+  // and socket 0's read T of a line that socket 1 owns is sent so that T's T1 cycle is the one in
+  // which P's payload is read. P's answer comes 12 edges after its snoop and its data 7 edges
+  // after that, and its payload is read in the cycle that starts three edges before the data, at
+  // snoop + 16. T is sent after edge snoop + 15, so that edge snoop + 16 accepts it. Offsets of
+  // -2 to 2 edges cover a slip of the count. Socket 1 then writes T's line back across T, so the
+  // crossing drain names entry 25.
+  task automatic crossing_in_entry_25();
+    line_t  evens[16];
+    line_t  odds[8];
+    line_t  held[4];
+    line_t  pacer;
+    line_t  target;
+    longint start;
+    longint snoop_at;
+    longint data_at;
+    int     reached;
+    int     waited;
+
+    wait_idle();
+    set_timing(0, 60, 60, 250, 250);
+    set_timing(1, 60, 60, 1500, 1500);
+    set_grant_timing(1, 1, 1, 1500, 1500);
+    for (int k = 0; k < 16; k++) begin
+      evens[k] = region_line(57, k);
+      sockets[0].read(evens[k], OP_RD_SHARED);
+    end
+    for (int k = 0; k < 8; k++)
+      odds[k] = region_line(57, 16 + k);
+    for (int k = 0; k < 4; k++) begin
+      held[k] = region_line(57, 24 + k);
+      sockets[1].preload_dirty(held[k], 1);
+    end
+
+    // every even entry taken before any data leaves, then the odd entries
+    waited = 0;
+    foreach (evens[k])
+      while (!reference.read_started(evens[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("read of %s did not start", hex_line(evens[k])));
+      end
+    foreach (odds[k])
+      sockets[1].read(odds[k], OP_RD_SHARED);
+    foreach (odds[k])
+      while (!reference.read_started(odds[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 300)
+          fail($sformatf("read of %s did not start", hex_line(odds[k])));
+      end
+    foreach (held[k])
+      sockets[1].writeback(held[k]);
+    foreach (held[k])
+      while (!reference.grant_edge_of.exists(held[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 300)
+          fail($sformatf("WB of %s was not granted", hex_line(held[k])));
+      end
+    read_status_expect_live(28, "16 even and 12 odd entries held");
+
+    // the even entries free, the odd ones up to 23 stay live
+    foreach (evens[k])
+      while (!reference.ack_edge_of.exists(evens[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 1000)
+          fail($sformatf("no CompAck for %s", hex_line(evens[k])));
+      end
+    cycles(20);
+    read_status_expect_live(12, "odd entries up to 23 held");
+    set_timing(0, 12, 12, 8, 8);
+    set_timing(1, 12, 12, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+
+    reached = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      pacer = evens[offset + 2];
+      target = region_line(58, 64 * (offset + 2) + 42 + offset);
+      sockets[1].preload_dirty(target, 1);
+      start = edge_count;
+      sockets[1].read(pacer, OP_RD_SHARED);
+      waited = 0;
+      while (!(reference.snoop_edge_of[pacer] > start)) begin
+        cycles(1);
+        waited++;
+        if (waited > 100)
+          fail($sformatf("no snoop of %s", hex_line(pacer)));
+      end
+      snoop_at = reference.snoop_edge_of[pacer];
+      wait_edge(snoop_at + 15 + offset);
+      sockets[0].read(target, OP_RD_UNIQUE);
+      cycles(1);
+      sockets[1].writeback(target);
+      wait_data(0, target, data_at);
+      wait_data(1, pacer, data_at);
+      if (!reference.grant_crossed[target])
+        fail($sformatf("WB of %s was not granted into the read's entry", hex_line(target)));
+      if (reference.snoop_entry_of[target] == 25)
+        reached++;
+      note($sformatf("crossing read sent %0d edges after the pacing snoop took entry %0d", 15 + offset,
+                     reference.snoop_entry_of[target]));
+      cycles(30);
+    end
+    wait_idle();
+    if (reached == 0)
+      fail("bench: no crossing read took entry 25");
+  endtask
+
   task automatic test_crossing();
     int     index;
     longint rsp_i_wb_start;
@@ -904,6 +1017,9 @@ module etawah_ha_tb;
           index++;
         end
 
+    // a crossing read in entry 25
+    crossing_in_entry_25();
+
     note($sformatf("%0d WBs granted into read entries, %0d RspIWb answers", reference.crossings - crossings_start,
                    sockets[1].rsp_i_wb_sent - rsp_i_wb_start));
     if (sockets[1].rsp_i_wb_sent == rsp_i_wb_start)
@@ -913,6 +1029,63 @@ module etawah_ha_tb;
   endtask
 
   // CHAIN
+  // Socket 2's read of L is chained behind socket 1's, and socket 0's read of M waits at the head
+  // of the read queue, both for a snoop credit, when socket 1's CompAck frees L. Then one credit
+  // is returned. The chained read and the new one are ready in the same cycle, so the credit
+  // must go to the chained read. M is of L's set, or of another set.
+  task automatic restart_meets_new_read(int variant);
+    line_t  line;
+    line_t  other;
+    line_t  fillers[$];
+    longint data_at;
+    longint first_snoop;
+    int     waited;
+
+    line = region_line(55, 64 * variant + 11);
+    other = region_line(55, 64 * (variant + 4) + (variant == 0 ? 11 : 12));
+    set_timing(1, 12, 12, 300, 300);
+    sockets[1].read(line, OP_RD_SHARED);
+    wait_data(1, line, data_at);
+    first_snoop = reference.snoop_edge_of[line];
+    sockets[2].read(line, OP_RD_SHARED);
+    cycles(30);
+    set_timing(1, 12, 12, 8, 8);
+
+    // socket 0's reads of other lines take every snoop credit, and M waits for one
+    knobs.hold_credit_returns = 1'b1;
+    for (int i = 0; i < u_mesh.block_credits[0]; i++)
+      fillers.push_back(region_line(56, 64 * (16 * variant + i) + 20 + i));
+    foreach (fillers[i])
+      sockets[0].read(fillers[i], OP_RD_SHARED);
+    waited = 0;
+    while (u_mesh.block_credits[0] != 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%0d snoop credits left after %0d reads", u_mesh.block_credits[0], fillers.size()));
+    end
+    sockets[0].read(other, OP_RD_SHARED);
+    while (!reference.ack_edge_of.exists(line) || reference.ack_edge_of[line] < data_at) begin
+      cycles(1);
+      waited++;
+      if (waited > 600)
+        fail($sformatf("no CompAck for %s", hex_line(line)));
+    end
+    cycles(20);
+    if (reference.snoop_edge_of[line] != first_snoop || reference.read_started(other))
+      fail($sformatf("a read started without a snoop credit (%s or %s)", hex_line(line), hex_line(other)));
+
+    u_mesh.return_credit(0);
+    cycles(20);
+    if (reference.read_started(other))
+      fail($sformatf("read of %s took the one snoop credit ahead of the chained read of %s", hex_line(other),
+                     hex_line(line)));
+    if (reference.snoop_edge_of[line] == first_snoop)
+      fail($sformatf("chained read of %s did not start on the returned snoop credit", hex_line(line)));
+    knobs.hold_credit_returns = 1'b0;
+    wait_idle();
+  endtask
+
   task automatic test_chain();
     line_t  line;
     longint data_at;
@@ -1005,6 +1178,10 @@ module etawah_ha_tb;
     end
     set_grant_timing(1, 1, 1, 1, 1);
     set_timing(1, 12, 12, 8, 8);
+
+    // a chained read and a new read meet at one returned snoop credit
+    for (int variant = 0; variant < 2; variant++)
+      restart_meets_new_read(variant);
     set_ctrl(8'h03, 1'b0);
   endtask
 
