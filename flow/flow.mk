@@ -294,8 +294,11 @@ four-state-case:
 place-picture: $(FLOW)/place.odb
 	$(call openroad_step,picture,scripts/layout_picture.tcl)
 
+final-picture: $(FLOW)/final.gds
+	PICTURE_STAGE=final $(OPENROAD) scripts/layout_picture.tcl > $(FLOW)/picture_final.log 2>&1 || { tail -5 $(FLOW)/picture_final.log; exit 1; }
+
 FORCE:
 
-.PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture FORCE
+.PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture final-picture FORCE
 .PHONY: scan-shift scan-shift-case four-state four-state-case
 .PHONY: cts global-route route final clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
