@@ -233,13 +233,15 @@ slvt-share-case: $(FLOW)/route.odb
 # the end if any of them failed.
 SIGNOFF_CHECKS := clock-tree-report utilization slvt-share scan-shift four-state
 SIGNOFF_LOG := $(BUILD)/signoff_$(TOP).log
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 # Named apart from MAKE, so that make -n prints this recipe rather than
 # starting the sign-off run
 CHECK_MAKE = $(MAKE) --no-print-directory
 
 signoff: $(FLOW)/final.gds
 	@echo "signoff run signoff/$(TOP).toml > $(SIGNOFF_LOG)"
-	@signoff run signoff/$(TOP).toml -j $(THREADS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	@signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \
