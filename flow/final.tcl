@@ -4,10 +4,15 @@ load_checkpoint route
 set block [ord::get_db_block]
 
 # FILL
-# Every gap in the rows gets plain fill. Decap cells are left out, since
-# cells added after routing must not come near the wires.
-set primary [string map {VT {}} [lindex $vt_list 0]]
-filler_placement [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary]
+# Every gap in the rows gets plain fill of the threshold beside it, since
+# the placer keeps each threshold's implant apart. Decap cells are left out,
+# since cells added after routing must not come near the wires.
+set fillers {}
+foreach vt [concat $vt_list $repair_vt_list] {
+  set flavour [string map {VT {}} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement
 global_connect
 
