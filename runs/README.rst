@@ -130,3 +130,35 @@ give.
      - --
      - --
      - 47.2%
+   * - `full_pass <full_pass.rst>`_, run A, commit 9024aa4, frozen outline
+     - clock tree, repaired
+     - -0.8
+     - -1
+     - +5.2
+     - --
+     - --
+     - --
+   * - `full_pass <full_pass.rst>`_, run A, commit 9024aa4
+     - global route, stopped in repair
+     - -370.6
+     - -146,227
+     - --
+     - 0
+     - --
+     - --
+   * - `full_pass <full_pass.rst>`_, run B, commit 1578d55
+     - clock tree, repaired
+     - -3.2
+     - -6
+     - +2.5
+     - --
+     - --
+     - 53.2%
+   * - `full_pass <full_pass.rst>`_, run B, commit d538173
+     - global route, hold repaired
+     - -50.5
+     - -3,963
+     - -1.8
+     - 0
+     - --
+     - 53.4%

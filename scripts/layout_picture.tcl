@@ -13,6 +13,6 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 if {$stage eq "place"} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 } else {
-  lappend options -display_option {Instances/Physical false}
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
 }
-save_image -resolution [expr {$width / 900.0}] {*}$options runs/$::env(TOP)_$stage.png
+save_image -resolution [expr {$width / ($stage eq "place" ? 900.0 : 640.0)}] {*}$options runs/$::env(TOP)_$stage.png

@@ -1,0 +1,224 @@
+First full pass
+===============
+
+The base revision (RTL of commit 16f1968) built in the frozen outline from
+a clean checkout, through the clock tree and global route with the stages
+of commit d538173, then routed, filled and streamed. Every stage ran with
+``THREADS=8``, detailed routing with its pinned 12.
+
+Clock tree
+----------
+
+Three changes went into ``flow/cts.tcl`` from the findings of the first
+tree (``clock_tree.rst``):
+
+* The clock pin buffers go back to their pins after the tree. The builder
+  had moved ``clkbuf_pin_clk`` some 130 um into the core.
+* Design repair runs with ``test_mode`` and ``test_se`` free, so that the
+  clock-gate copies' test enables get buffered. ``cts_electrical.rpt`` now
+  lists no slew, capacitance or fanout violator (1,160 ps at the copies' SE
+  pins before).
+* The scan chains are reordered after the tree (see below), and the stage
+  writes the chain table that holds from then on
+  (``reports/scan_chains_cts.tsv``).
+
+Reordering each chain leaf net by leaf net (run A) cut the links across leaf
+nets from 19,924 to 5,290 and the hold repair to 4,271 cells, but made the
+chain links five times as long, 199 mm against 41 mm. Global routing then
+needed 21 extra iterations to clear its overflow (3 without the reorder),
+wrote 1.70 m of wire, and read -370.6 ps of setup at SS on its parasitics,
+where the tree had left -0.8 ps. Setup repair on global-route parasitics made
+no move in ten minutes, and the run was stopped. The stage now takes a
+same-leaf flop only from the next 32 of the chain and within 5 um (run B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain order
+     - links across leaf nets
+     - link length
+     - hold cells at the tree
+     - global-route wire
+   * - as stitched (first tree, first outline)
+     - 19,924
+     - 41 mm
+     - 16,566
+     - --
+   * - whole leaf nets (run A)
+     - 5,290
+     - 199 mm
+     - 4,271
+     - 1.70 m, 21 extra iterations
+   * - nearby same-leaf flops (run B)
+     - 12,324
+     - 56 mm
+     - 9,671
+     - 1.38 m, 3 extra iterations
+
+From ``cts.log`` of run B:
+
+.. code-block:: text
+
+   scan chains reordered: 12324 links across leaf nets, 55605 um between flops
+   [INFO RSZ-0046] Found 14949 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9494 hold buffers.
+   [INFO RSZ-0046] Found 208 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 177 hold buffers.
+
+Insertion delay and skew (``scripts/clock_tree_report.tcl``, one corner a
+session, on ``cts.odb``; runs A and B have the same tree):
+
+.. code-block:: text
+
+   register 25060 pins, 324.0 to 412.4 ps, spread  88.4 ps
+     earliest dat_source[0]_reg/CLK
+     latest   fab_dat_out_data[276]_reg/CLK
+   macro       11 pins, 364.8 to 390.0 ps, spread  25.2 ps
+   clk at SS on cts: insertion delay 412.4 ps, skew 88.4 ps over 25071 pins
+   FAIL insertion delay 412.4 ps, over 350
+   FAIL skew 88.4 ps, over 80
+   clk at FF on cts: insertion delay 283.6 ps, skew 63.5 ps over 25071 pins
+
+Both fail at SS, and this tree is worse than the first one (380.0 ps and
+73.5 ps), although the pin buffer now drives the trunk. The latest path
+carries five of the builder's delay buffers (about 135 ps), which pad the
+gated and ungated branches to a common latency. With all 160 delay buffers
+removed from a copy, the registers spread from 249.1 to 391.7 ps, the
+latest under the tag sets' gate copies, whose subtrees have long wires
+(the copy's output at 65 ps of slew). Two trial trees, built only as far as
+the tree on the same placement and not committed, tried to shorten those
+subtrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate copies
+     - copies
+     - insertion, SS
+     - skew, SS
+     - setup before repair
+   * - spread over 60 um, 40 um squares (stage)
+     - 322
+     - 412.4 ps (after repair)
+     - 88.4 ps
+     - -248.3 ps
+   * - spread over 24 um, 24 um squares
+     - 481
+     - 400.1 ps
+     - 88.4 ps
+     - -243.0 ps
+   * - every gate, 20 um squares, at most 16 registers a copy
+     - 1,546
+     - 400.3 ps
+     - 65.0 ps
+     - -349.7 ps
+
+None reaches 350 ps on placement parasitics. The builder balances every
+branch to its deepest one, and the trunk from the west-edge pin to the root
+in the middle of the core takes about 100 ps before the first branch. On
+the routed database, with extracted parasitics, the same tree meets the
+insertion delay and misses the skew at SS (see Own checks below): the
+platform's clock-wire estimate is pessimistic for M5 and M6, and more so
+for the long wires below the gate copies than for the trunk.
+
+Global route
+------------
+
+``flow/global_route.tcl`` now repairs hold on global-route parasitics, in
+both modes, and routes the new cells incrementally. Setup is left to the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement
+     - clock tree
+     - global route
+   * - cells
+     - 99,577
+     - 116,433
+     - 117,500
+   * - utilization
+     - 47.2%
+     - 53.2%
+     - 53.4%
+   * - SLVT cells
+     - 777
+     - 7,445 (6.7%)
+     - 7,445 (6.6%)
+   * - setup WNS, SS
+     - 0.0 ps
+     - -3.2 ps
+     - -50.5 ps
+   * - setup TNS, SS
+     - 0
+     - -5.9 ps
+     - -3,963 ps
+   * - hold WNS, FF
+     - +9.6 ps
+     - +2.5 ps
+     - -1.8 ps
+
+Global routing left no overflow, with M2 at 41.7% and M3 at 40.6% of their
+derated resources. Hold repair added 1,067 cells. The worst setup paths run
+from the read queue's head (``read_line``) into the tracker's chain flags
+(``chained_q``), -50.5 ps.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing ran at 12 threads and 22.4 GB at its peak. Pin access and
+the first iteration took 34 minutes, and the router reached no violation
+in its fifth iteration, 83 minutes in all:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 51179.
+   [INFO DRT-0199]   Number of violations = 11173.
+   [INFO DRT-0199]   Number of violations = 9518.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations     0
+
+The first iteration's count is that of the first attempt in the first
+outline (51,747). Most of it was M2 end-of-line keep-outs (15,408) and
+shorts (4,970), which the second iteration already cleared to 11,173.
+ASAP7 has no antenna rules, and ``check_antennas`` found nothing.
+
+The fill stage first stopped with ``[ERROR DPL-0050] No fillers found for
+RVTN``: the placer keeps each threshold's implant apart and needs fill of
+every threshold in use. With fill of all three, it placed 790,364 fill
+cells. The stream has the signal vias, and the SRAMs stay empty cells,
+since the platform ships no layout for them:
+
+.. code-block:: text
+
+   warning: fakeram7_64x28 has no layout in the kit and stays an empty cell
+   warning: fakeram_256x64 has no layout in the kit and stays an empty cell
+   vias: VIA12 328482, VIA23 775079, VIA34 228903, VIA45 59848, VIA56 26253, VIA67 4398
+
+Own checks
+----------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 9196708 ran our
+own checks beside the sign-off run, on the final database and the routed
+netlist:
+
+.. code-block:: text
+
+   clk at SS on final: insertion delay 313.7 ps, skew 109.2 ps over 25071 pins
+   PASS insertion delay 313.7 ps, at most 350
+   FAIL skew 109.2 ps, over 80
+   clk at FF on final: insertion delay 208.1 ps, skew 73.8 ps over 25071 pins
+   PASS insertion delay 208.1 ps, at most 350
+   PASS skew 73.8 ps, at most 80
+   PASS utilization 53.4 % within 42 to 56 %
+   PASS SLVT 6.6 % of 112248 cells, at most 25 %
+   SCAN SHIFT PASS: 17 chains, 1886 cycles
+   FOUR-STATE PASS: 12 control outputs known in 532 checks
+
+At SS the registers spread from 204.5 ps (the tag sets, under their gate
+copies) to 313.7 ps (``out_line``), and the SRAM clock pins sit at 277.0 to
+284.6 ps. The scan shift ran on ``final.v`` with the chain table that the
+tree stage wrote.
