@@ -118,6 +118,27 @@ $(FLOW)/final.gds: $(FLOW)/final.stamp
 	@$(PYTHON_EXE) scripts/stream_gds.py > $(FLOW)/stream.log 2>&1 || { tail -5 $(FLOW)/stream.log; exit 1; }
 	@grep -E "^(vias|warning)" $(FLOW)/stream.log
 
+# HAND-OFF VIEWS
+# From the final database, one OpenROAD session for each corner and step:
+# the model step writes the corner's SPEF and timing model (at SS also the
+# abstract and netlists), and func and shift the constraints of that mode
+# as read at the corner. Every session checks what it wrote.
+export VIEWS_DIR ?= $(FLOW)/views
+views: $(FLOW)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/$(TOP).*
+	cp $< $(VIEWS_DIR)/$(TOP).gds
+	@for corner in SS FF; do \
+	  for step in model func shift; do \
+	    log=$(FLOW)/views_$${corner}_$$step.log; \
+	    echo "openroad flow/views.tcl $$corner $$step > $$log"; \
+	    VIEWS_CORNER=$$corner VIEWS_STEP=$$step $(OPENROAD) flow/views.tcl > $$log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|clock to)" $$log; \
+	    if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $$log | tail -5; exit 1; fi; \
+	  done; \
+	done
+	@ls -l $(VIEWS_DIR)
+
 # Generated and committed: the chip's feed points on the block's M8 straps
 $(SOURCES_FILE): $(FLOW)/sources.stamp
 	$(call openroad_step,feed_points,scripts/feed_points.tcl)
@@ -301,4 +322,4 @@ FORCE:
 
 .PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture final-picture FORCE
 .PHONY: scan-shift scan-shift-case four-state four-state-case
-.PHONY: cts global-route route final clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
+.PHONY: cts global-route route final views clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
