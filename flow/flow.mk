@@ -128,6 +128,7 @@ views: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/$(TOP).*
 	cp $< $(VIEWS_DIR)/$(TOP).gds
+	@if [ -s $(VIEWS_DIR)/$(TOP).gds ]; then echo "PASS $(TOP).gds from $<"; else echo "FAIL $(TOP).gds is empty"; exit 1; fi
 	@for corner in SS FF; do \
 	  for step in model func shift; do \
 	    log=$(FLOW)/views_$${corner}_$$step.log; \

@@ -88,8 +88,9 @@ if {$step eq "model"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  set nets [exec grep -c {^\*D_NET} $spef]
-  check [expr {$nets > 0}] "$top.$process.spef holds $nets nets"
+  catch {exec grep -c {^\*D_NET} $spef} nets
+  set nets [lindex [split $nets \n] 0]
+  check [expr {[string is digit -strict $nets] && $nets > 0}] "*D_NET entries in $top.$process.spef: $nets"
 }
 read_spef $spef
 
