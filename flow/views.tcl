@@ -61,7 +61,7 @@ set dbu [$block getDbUnitsPerMicron]
 if {$step eq "model" && $process eq "SS"} {
   set lef $views_dir/$top.lef
   write_abstract_lef -bloat_occupied_layers $lef
-  write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER*}] $views_dir/$top.v
+  write_verilog -remove_cells {TAPCELL* FILLER*} $views_dir/$top.v
   write_verilog -include_pwr_gnd $views_dir/$top.pg.v
 
   set text [read_text $lef]
@@ -71,12 +71,15 @@ if {$step eq "model" && $process eq "SS"} {
   set size [format "%.3f x %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
   regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height
   check [expr {[format "%.3f x %.3f" $width $height] eq $size}] "abstract $width x $height um, die $size um"
-  set pins [llength [regexp -all -inline {\n  PIN } $text]]
+  set pins [regexp -all {\n  PIN } $text]
   check [expr {$pins == [llength [$block getBTerms]]}] "abstract has $pins pins, the block [llength [$block getBTerms]]"
   foreach netlist [list $top.v $top.pg.v] {
     set text [read_text $views_dir/$netlist]
     check [regexp -line "^module $top\\M" $text] "$netlist holds module $top"
+    dict set physical $netlist [regexp -all -line {^ (TAPCELL|FILLER)} $text]
   }
+  check [expr {[dict get $physical $top.v] == 0 && [dict get $physical $top.pg.v] > 0}] \
+    "taps and fill: [dict get $physical $top.v] in $top.v, [dict get $physical $top.pg.v] in $top.pg.v"
 }
 
 # PARASITICS
@@ -128,7 +131,7 @@ if {$step eq "model"} {
     check [regexp "pin\\(\"$clock\"\\) \{\\s*direction : input;\\s*clock : true;" $text] "$clock is a clock pin of the model"
   }
   foreach type {setup_rising hold_rising rising_edge} {
-    set arcs [llength [regexp -all -inline "timing_type : $type;" $text]]
+    set arcs [regexp -all "timing_type : $type;" $text]
     check [expr {$arcs > 0}] "$arcs $type arcs"
   }
 
