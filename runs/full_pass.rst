@@ -222,3 +222,31 @@ At SS the registers spread from 204.5 ps (the tag sets, under their gate
 copies) to 313.7 ps (``out_line``), and the SRAM clock pins sit at 277.0 to
 284.6 ps. The scan shift ran on ``final.v`` with the chain table that the
 tree stage wrote.
+
+Hand-off views
+--------------
+
+``make views`` (commit 514d2b3) ran on this run's final database, one
+corner a session, the timing model from constraints without the driving
+cell. It wrote the LEF abstract (275.4 by 183.6 um, 2,748 pins), netlists
+without and with supplies (taps and fill only in the second), SPEF at SS and
+FF (112,518 nets each), a timing model at each corner, and both modes'
+constraints as read. The platform has one extraction corner, so both SPEF
+files hold the same values. The FF model's clock-to-output lies below the
+SS one's on all 1,323 arcs, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - clk to fab_req_out_valid
+     - 682.4 ps
+     - 421.3 ps
+   * - clk to mc_cmd_valid
+     - 627.2 ps
+     - 396.0 ps
+
+Only the ``func`` mode has a timing model. The target was run on this
+database and not from a clean checkout, and it has no bad case of its own.
