@@ -223,6 +223,65 @@ copies) to 313.7 ps (``out_line``), and the SRAM clock pins sit at 277.0 to
 284.6 ps. The scan shift ran on ``final.v`` with the chain table that the
 tree stage wrote.
 
+Sign-off run
+------------
+
+``signoff run signoff/etawah_ha.toml --record`` started by ``make signoff``
+at 15:21 on the final database of this run. Its lines, in the order they
+came:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  design       14 of 14 items passed, 95 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 548 s
+   PASS  bench        16 of 16 items passed, 563 s
+   PASS  crossings    7 of 7 items passed, 1687 s
+   PASS  coverage     3 of 3 items passed, 1697 s
+   PASS  grid         7 of 7 items passed, 1746 s
+   PASS  placement    4 of 4 items passed, 1799 s
+   PASS  gatesim      24 of 24 items passed, 2022 s
+   PASS  drc          3 of 3 items passed, 2992 s
+   PASS  mutants      2 of 2 items passed, 3014 s
+   PASS  lvs          7 of 7 items passed, 3106 s
+   PASS  macros       11 of 11 items passed, 3501 s
+   PASS  parasitics   3 of 3 items passed, 3585 s
+   FAIL  electrical   6 of 13 items passed, 3585 s
+   FAIL  slack        35 of 42 items passed, 3594 s
+   PASS  corners      11 of 11 items passed, 3595 s
+   PASS  power        4 of 4 items passed, 3885 s
+   FAIL  rtl          3 of 6 items passed, 4232 s
+
+At 16:40 the timing audits of both modes at SS (``sdc``, ``constrained``,
+``exceptions`` and ``clocks``), ``ir``, ``routing``, ``goals``, ``record``,
+``levels`` and ``faults`` had not reported yet.
+
+The deck ran on 107 of the die's 532 windows, and the SRAMs are black boxes
+taken as their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS
+traced metal and vias to the cells' pins. Lock was not applicable, since
+the run's checkout had no lock folder beside it.
+
+The misses, each with a row in ``signoff/pending``:
+
+* Setup in ``func`` at SS, -89.2 ps on 397 endpoints, the worst from the
+  read queue's head (``read_line``) into the tracker's ``chained_q``, as at
+  global route (-50.5 ps). Setup has had no repair since the tree.
+* Hold at FF, -7.3 ps on 25 scan links between tag-set flops, in both
+  modes: hold was repaired on global-route parasitics only.
+* ``shift`` mode: -343.2 ps of setup on 912 endpoints and -2.077 ns at 12
+  outputs, all from ``rst_n``. Not analysed yet.
+* Slew at the clock gates' SE pins, 0.475 ns against 0.32 ns on 131 pins
+  (the tag sets' gates): the test-enable net is still too weakly buffered.
+* 331 ports meet logic with no buffer between: the flow buffers no port.
+* The final netlist against the RTL: synthesis re-encoded the AHB slave's
+  state register (``state_q[3]`` and ``state_q[4]`` have no RTL partner)
+  and ``u_tracker.way_q[0]``, and ``ahb_hrdata[30]``'s register has no
+  partner, so one output and 87 registers' next states differ and nine SRAM
+  address inputs stay undecided. ``equiv`` (final against synthesized
+  netlist) passes, so the differences come from synthesis.
+
 Hand-off views
 --------------
 

@@ -12,8 +12,8 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | WNS -3.2 ps after the tree, -50.5 ps at global route; routed: see signoff slack in runs/full_pass.rst | runs/full_pass.rst |
-| AHB clock | 5.0 ns | no failing hclk path at placement | runs/placement_review_fixes.rst |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | not met: -89.2 ps routed (sign-off, extracted), -50.5 ps at global route | runs/full_pass.rst |
+| AHB clock | 5.0 ns | worst hclk setup slack +2.26 ns at SS, routed | runs/full_pass.rst |
 | clock insertion delay | at most 350 ps | 313.7 ps at SS, 208.1 ps at FF, routed | runs/full_pass.rst |
 | clock skew | at most 80 ps | not met: 109.2 ps at SS; 73.8 ps at FF, routed | runs/full_pass.rst |
 | utilization, routed | 42 to 56% | 53.4% | runs/full_pass.rst |
@@ -41,8 +41,10 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 - Clock skew at SS on the routed tree, 109.2 ps against 80.
-- The checks of the first full `signoff` run that failed, listed in runs/full_pass.rst and signoff/pending.
-- No ECO stage on the routed database yet; setup is not repaired after global route.
+- Setup in `func` at SS, -89.2 ps on 397 endpoints, and hold at FF, -7.3 ps on 25 scan links: setup is not repaired after the tree, hold only on global-route parasitics, and there is no ECO stage on the routed database yet.
+- `shift` mode: setup and output misses from `rst_n` (-343.2 ps, -2.077 ns), not yet analysed.
+- Slew at the tag-set clock gates' SE pins (0.475 ns against 0.32) and 331 ports without a port buffer.
+- The final netlist against the RTL: synthesis re-encodes the AHB slave's state register and drops `ahb_hrdata[30]`'s register, so sign-off's `rtl` check fails (the final netlist equals the synthesized one).
 - Routing of the final revision.
 
 ## Tools
