@@ -162,3 +162,11 @@ give.
      - 0
      - --
      - 53.4%
+   * - `full_pass <full_pass.rst>`_, run B, commit 9196708
+     - detailed route, fill, GDS; sign-off (timing audits unfinished)
+     - -89.2
+     - -10,770
+     - -7.3
+     - 0
+     - 0
+     - 53.4%

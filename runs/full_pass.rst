@@ -254,9 +254,12 @@ came:
    PASS  power        4 of 4 items passed, 3885 s
    FAIL  rtl          3 of 6 items passed, 4232 s
 
-At 16:40 the timing audits of both modes at SS (``sdc``, ``constrained``,
-``exceptions`` and ``clocks``), ``ir``, ``routing``, ``goals``, ``record``,
-``levels`` and ``faults`` had not reported yet.
+The run had not ended when this record was written: at 16:53 the timing
+audits of both modes at SS had run for 30 minutes, and ``sdc``,
+``constrained``, ``exceptions``, ``clocks``, ``ir``, ``routing``,
+``goals``, ``record``, ``levels`` and ``faults`` had not reported. So this
+is not yet a complete sign-off run, and ``runs/signoff.csv`` was not
+written.
 
 The deck ran on 107 of the die's 532 windows, and the SRAMs are black boxes
 taken as their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS

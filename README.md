@@ -2,7 +2,7 @@
 
 Etawah-HA is one home-agent slice of a 2- to 8-socket server die. It tracks broadcast MOESI coherence for the 64-byte lines of one memory channel: it snoops every socket, collects the answers, resolves writebacks that cross snoops, and returns each line from a dirty answer, from its 256-line victim buffer (nine 256x64 SRAMs with SEC-DED) or from memory. It has credit-based fabric ports, a valid/ready memory-controller port and an AHB-Lite register port, and is built in ASAP7 at 850 MHz and signed off flat.
 
-**Status: not signed off.** The base revision's RTL is frozen at commit 16f1968 (32 tracker entries). It is routed in the frozen outline (275.40 x 183.60 um) with no router violation and streamed to GDS, and its first full `signoff` run is recorded in runs/full_pass.rst; every miss stands in signoff/pending. The final revision (dirty-data forwarding) exists as patches in eco/fwd/ and has been placed in the base floorplan, not routed.
+**Status: not signed off.** The base revision's RTL is frozen at commit 16f1968 (32 tracker entries). It is routed in the frozen outline (275.40 x 183.60 um) with no router violation and streamed to GDS, and its first full `signoff` run is recorded in runs/full_pass.rst with every miss it had reported in signoff/pending; that run had not finished its timing audits (sdc, constraints, exceptions, clocks), IR drop, routing check and record when this revision of the README was written. The final revision (dirty-data forwarding) exists as patches in eco/fwd/ and has been placed in the base floorplan, not routed.
 
 ![Routed design](runs/etawah_ha_final.png)
 
