@@ -30,7 +30,9 @@ foreach group {ahb_out control_test_out} {
 }
 
 # RESETS
-# Asynchronous: the bound and the missing hold check are set with the
-# crossings. The delay only keeps the port from reading as unconstrained.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$control 0 [get_ports hresetn]
+# Both resets are held deasserted while the chains shift. In test mode the
+# reset bypass makes rst_n and hresetn plain data into every register's
+# reset logic, which the scan enable then passes by, so shifting times no
+# path from them.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]

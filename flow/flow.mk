@@ -53,7 +53,7 @@ $(FLOW)/place.stamp: $(FLOW)/global_place.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/place.tcl,$(VT_LIST))
 
 $(FLOW)/scan.stamp: $(FLOW)/place.odb FORCE
-	$(call stamp,$< $(FLOW)/scan_map.tsv $(FLOW_SETUP) flow/scan.tcl,)
+	$(call stamp,$< $(FLOW)/scan_map.tsv $(FLOW_SETUP) $(SDC_FILES) flow/scan.tcl,)
 
 $(FLOW)/cts.stamp: $(FLOW)/scan.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl,$(VT_LIST))

@@ -178,6 +178,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the scan ports
+# included now that they are stitched. test_se and test_mode are left free,
+# since buffer_ports passes by inputs under case analysis.
+read_sdc constraints/func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+unset_case_analysis [get_ports {test_se test_mode}]
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+puts "port buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+
 # PLACEMENT
 detailed_placement
 global_connect

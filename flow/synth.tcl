@@ -59,9 +59,11 @@ hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
 # No resource sharing: it puts muxes on the timing paths, and its SAT
-# search stalls on the per-entry collection logic.
-synth -top $top -flatten -noshare -run :fine
-synth -top $top -noshare -run fine:check -noabc
+# search stalls on the per-entry collection logic. State registers keep
+# the RTL's encoding, so that the netlist can be proved against the RTL
+# register by register.
+synth -top $top -flatten -noshare -nofsm -run :fine
+synth -top $top -noshare -nofsm -run fine:check -noabc
 opt -purge
 
 # Flip-flops are named after the register bit they hold, so that the
