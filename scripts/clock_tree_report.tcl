@@ -46,9 +46,21 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_propagated_clock [all_clocks]
-if {$stage in {route final}} {
+# The extracted parasitics reach the timer only through a SPEF file:
+# extract_parasitics alone left the clock wires without delay, and the
+# routed tree read 313.7 ps of insertion where its SPEF gives 429.4.
+if {$stage in {route eco final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $flow_dir/clock_tree_$process.spef
+  write_spef $spef
+  catch {exec grep -c {^\*D_NET} $spef} nets
+  if {![string is digit -strict $nets] || $nets == 0} {
+    puts "FAIL no parasitics extracted from $stage.odb"
+    exit 1
+  }
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
