@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint route
+load_checkpoint eco
 set block [ord::get_db_block]
 
 # FILL

@@ -64,7 +64,13 @@ $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
 $(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl,)
 
-$(FLOW)/final.stamp: $(FLOW)/route.odb FORCE
+$(FLOW)/eco.stamp: $(FLOW)/route.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl,)
+
+$(FLOW)/eco_route.stamp: $(FLOW)/eco_placed.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco_route.tcl,)
+
+$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/final.tcl scripts/stream_gds.py,)
 
 $(FLOW)/sources.stamp: $(FLOW)/floorplan.odb FORCE
@@ -111,6 +117,18 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	  || { grep -E "ERROR|Error" $(FLOW)/route.log | tail -5; exit 1; }
 	@cat $(FLOW)/reports/route_summary.rpt
 
+# Repair on the routed database's extracted parasitics, then an
+# incremental route of what changed, in a session of its own
+$(FLOW)/eco_placed.odb: $(FLOW)/eco.stamp
+	$(call openroad_step,eco,flow/eco.tcl)
+	@cat $(FLOW)/reports/eco_repair.rpt
+
+$(FLOW)/eco.odb: $(FLOW)/eco_route.stamp
+	@echo "openroad flow/eco_route.tcl > $(FLOW)/eco_route.log ($(ROUTE_THREADS) threads)"
+	@THREADS=$(ROUTE_THREADS) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl > $(FLOW)/eco_route.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLOW)/eco_route.log | tail -5; exit 1; }
+	@cat $(FLOW)/reports/eco_summary.rpt
+
 # Fill, then the database, the DEF and the GDS
 $(FLOW)/final.gds: $(FLOW)/final.stamp
 	$(call openroad_step,final,flow/final.tcl)
@@ -156,6 +174,7 @@ scan: $(FLOW)/scan.odb
 cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.gds
 feed-points: $(SOURCES_FILE)
 ir-estimate: $(FLOW)/reports/ir_estimate.rpt
@@ -325,4 +344,4 @@ FORCE:
 
 .PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture final-picture FORCE
 .PHONY: scan-shift scan-shift-case four-state four-state-case
-.PHONY: cts global-route route final views clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
+.PHONY: cts global-route route eco final views clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
