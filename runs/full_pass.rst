@@ -115,11 +115,9 @@ subtrees:
 
 None reaches 350 ps on placement parasitics. The builder balances every
 branch to its deepest one, and the trunk from the west-edge pin to the root
-in the middle of the core takes about 100 ps before the first branch. On
-the routed database, with extracted parasitics, the same tree meets the
-insertion delay and misses the skew at SS (see Own checks below): the
-platform's clock-wire estimate is pessimistic for M5 and M6, and more so
-for the long wires below the gate copies than for the trunk.
+in the middle of the core takes about 100 ps before the first branch. The
+routed tree is no better (see Own checks below): on the routed database's
+SPEF it reads 429.4 ps of insertion and 108.1 ps of skew at SS.
 
 Global route
 ------------
@@ -203,70 +201,92 @@ Own checks
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 9196708 ran our
 own checks beside the sign-off run, on the final database and the routed
-netlist:
+netlist. The clock tree figures below are from the report of commit b9fc3c2,
+run again on the same database. The first report extracted the parasitics
+but never read them back from SPEF, so that the clock wires had no delay,
+and it passed an insertion delay of 313.7 ps at SS and 208.1 ps at FF.
 
 .. code-block:: text
 
-   clk at SS on final: insertion delay 313.7 ps, skew 109.2 ps over 25071 pins
-   PASS insertion delay 313.7 ps, at most 350
-   FAIL skew 109.2 ps, over 80
-   clk at FF on final: insertion delay 208.1 ps, skew 73.8 ps over 25071 pins
-   PASS insertion delay 208.1 ps, at most 350
-   PASS skew 73.8 ps, at most 80
+   clk at SS on final: insertion delay 429.4 ps, skew 108.1 ps over 25071 pins
+   FAIL insertion delay 429.4 ps, over 350
+   FAIL skew 108.1 ps, over 80
+   clk at FF on final: insertion delay 312.8 ps, skew 88.3 ps over 25071 pins
+   PASS insertion delay 312.8 ps, at most 350
+   FAIL skew 88.3 ps, over 80
    PASS utilization 53.4 % within 42 to 56 %
    PASS SLVT 6.6 % of 112248 cells, at most 25 %
    SCAN SHIFT PASS: 17 chains, 1886 cycles
    FOUR-STATE PASS: 12 control outputs known in 532 checks
 
-At SS the registers spread from 204.5 ps (the tag sets, under their gate
-copies) to 313.7 ps (``out_line``), and the SRAM clock pins sit at 277.0 to
-284.6 ps. The scan shift ran on ``final.v`` with the chain table that the
-tree stage wrote.
+At SS the registers spread from 321.3 ps (``dat_source``, under the data
+queue's gate) to 429.4 ps (the tag sets, under their gate copies), and the
+SRAM clock pins sit at 359.5 to 401.0 ps. A clock path to a tag-set flop
+runs through the pin buffer, a repair buffer on the trunk, five levels to
+the gate copy and two more below it (a BUFx24 that the copy's slow edge
+drives in 65 ps, then a BUFx16f); the ungated registers hang behind five
+of the builder's delay buffers (115 ps) that only match those branches.
+The scan shift ran on ``final.v`` with the chain table that the tree stage
+wrote.
 
 Sign-off run
 ------------
 
-``signoff run signoff/etawah_ha.toml --record`` started by ``make signoff``
-at 15:21 on the final database of this run. Its lines, in the order they
-came:
+``signoff run signoff/etawah_ha.toml --record`` ran twice on the final
+database of this run. The first, started by ``make signoff`` from a
+worktree with no lock folder beside it, was stopped at the landing before
+its timing audits had reported. The second ran from the project folder
+on commit 5321b18, whose pending list is the one below, and ended after
+2 hours 51 minutes (10,257 s). Its lines, in the order they came:
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 69 s
-   PASS  structure    7 of 7 items passed, 80 s
-   PASS  design       14 of 14 items passed, 95 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 104 s
    N/A   antenna      the kit has no antenna rules
-   PASS  equiv        6 of 6 items passed, 548 s
-   PASS  bench        16 of 16 items passed, 563 s
-   PASS  crossings    7 of 7 items passed, 1687 s
-   PASS  coverage     3 of 3 items passed, 1697 s
-   PASS  grid         7 of 7 items passed, 1746 s
-   PASS  placement    4 of 4 items passed, 1799 s
-   PASS  gatesim      24 of 24 items passed, 2022 s
-   PASS  drc          3 of 3 items passed, 2992 s
-   PASS  mutants      2 of 2 items passed, 3014 s
-   PASS  lvs          7 of 7 items passed, 3106 s
-   PASS  macros       11 of 11 items passed, 3501 s
-   PASS  parasitics   3 of 3 items passed, 3585 s
-   FAIL  electrical   6 of 13 items passed, 3585 s
-   FAIL  slack        35 of 42 items passed, 3594 s
-   PASS  corners      11 of 11 items passed, 3595 s
-   PASS  power        4 of 4 items passed, 3885 s
-   FAIL  rtl          3 of 6 items passed, 4232 s
+   PASS  equiv        6 of 6 items passed, 569 s
+   PASS  bench        16 of 16 items passed, 588 s
+   PASS  coverage     3 of 3 items passed, 621 s
+   PASS  lvs          7 of 7 items passed, 992 s
+   PASS  placement    4 of 4 items passed, 1636 s
+   PASS  crossings    7 of 7 items passed, 1719 s
+   PASS  gatesim      24 of 24 items passed, 2225 s
+   PASS  mutants      2 of 2 items passed, 3298 s
+   PASS  drc          3 of 3 items passed, 3346 s
+   PASS  grid         7 of 7 items passed, 3668 s
+   PASS  parasitics   3 of 3 items passed, 3716 s
+   OPEN  electrical   6 of 13 items passed, 3716 s
+   OPEN  slack        35 of 42 items passed, 3727 s
+   PASS  corners      11 of 11 items passed, 3727 s
+   PASS  macros       11 of 11 items passed, 3978 s
+   PASS  power        4 of 4 items passed, 3991 s
+   OPEN  rtl          3 of 6 items passed, 4219 s
+   PASS  exceptions   3 of 3 items passed, 8863 s
+   PASS  constrained  19 of 19 items passed, 8864 s
+   FAIL  clocks       14 of 16 items passed, 8865 s
+           fail slew/func/TT: 149.69 ps (at most 60), u_vb_tags.g_set[34].g_tag[2].tag_q[14]_reg/CLK; 1355 of 25143 pins over
+           fail slew/shift/TT: 149.69 ps (at most 60), u_vb_tags.g_set[34].g_tag[2].tag_q[14]_reg/CLK; 1355 of 25143 pins over
+   PASS  sdc          23 of 23 items passed, 8869 s
+   PASS  ir           2 of 2 items passed, 9035 s
+   PASS  routing      5 of 5 items passed, 10257 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL etawah_ha (not signed off): 24 passed; failed: clocks; open: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run had not ended when this record was written: at 16:53 the timing
-audits of both modes at SS had run for 30 minutes, and ``sdc``,
-``constrained``, ``exceptions``, ``clocks``, ``ir``, ``routing``,
-``goals``, ``record``, ``levels`` and ``faults`` had not reported. So this
-is not yet a complete sign-off run, and ``runs/signoff.csv`` was not
-written.
+``runs/signoff.csv`` holds the figures that this run recorded. The port
+audits of both modes at SS took most of the time (about 2 hours each,
+side by side). The deck ran on 107 of the die's 532 windows, and the SRAMs
+are black boxes taken as their LEF pins in DRC and LVS. ASAP7 has no LVS
+deck, so LVS traced metal and vias to the cells' pins. IR drop is static,
+with ideal supplies at the feed points.
 
-The deck ran on 107 of the die's 532 windows, and the SRAMs are black boxes
-taken as their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS
-traced metal and vias to the cells' pins. Lock was not applicable, since
-the run's checkout had no lock folder beside it.
-
-The misses, each with a row in ``signoff/pending``:
+The misses, each with a row in ``signoff/pending`` at the time:
 
 * Setup in ``func`` at SS, -89.2 ps on 397 endpoints, the worst from the
   read queue's head (``read_line``) into the tracker's ``chained_q``, as at
@@ -274,7 +294,8 @@ The misses, each with a row in ``signoff/pending``:
 * Hold at FF, -7.3 ps on 25 scan links between tag-set flops, in both
   modes: hold was repaired on global-route parasitics only.
 * ``shift`` mode: -343.2 ps of setup on 912 endpoints and -2.077 ns at 12
-  outputs, all from ``rst_n``. Not analysed yet.
+  outputs, all from ``rst_n`` through the reset bypass, which the shift
+  constraints timed as a data path under the reset's 1176 ps bound.
 * Slew at the clock gates' SE pins, 0.475 ns against 0.32 ns on 131 pins
   (the tag sets' gates): the test-enable net is still too weakly buffered.
 * 331 ports meet logic with no buffer between: the flow buffers no port.
@@ -284,6 +305,11 @@ The misses, each with a row in ``signoff/pending``:
   partner, so one output and 87 registers' next states differ and nine SRAM
   address inputs stay undecided. ``equiv`` (final against synthesized
   netlist) passes, so the differences come from synthesis.
+
+One miss had no pending row and fails the run: the clock-pin slew at the
+typical corner, 149.69 ps against 60 ps on 1,355 pins, the worst in the
+tag sets. The leaf nets under the tag sets' gate copies are long, and at SS
+the worst path above shows 97.9 ps of slew at its flop.
 
 Hand-off views
 --------------
