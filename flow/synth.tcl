@@ -57,6 +57,15 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Arrays of registers become flip-flops before any memory pass. Mapped
+# later by synth, the tracker's way array (32 entries of 2 bits) had its
+# flip-flops named by bit and then entry, the RTL's order reversed, and
+# the netlist could not be matched with the RTL register by register.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # No resource sharing: it puts muxes on the timing paths, and its SAT
 # search stalls on the per-entry collection logic. State registers keep
