@@ -240,12 +240,12 @@ clock-tree-report-case: $(FLOW)/$(CLOCK_STAGE).odb
 
 # Standard cells without fill, taps and decap, plus macros, over the core,
 # on the routed database
-utilization: $(FLOW)/route.odb
+utilization: $(FLOW)/final.gds
 	@$(OPENROAD) scripts/utilization.tcl > $(FLOW)/utilization.log 2>&1; status=$$?; \
 	grep -E "^(cells|macros|core|PASS|FAIL)" $(FLOW)/utilization.log || tail -5 $(FLOW)/utilization.log; exit $$status
 
 # The check must reject a design with the bank row doubled.
-utilization-case: $(FLOW)/route.odb
+utilization-case: $(FLOW)/final.gds
 	@if CHECK_CASE=tests/cases/utilization_bad.tcl $(OPENROAD) scripts/utilization.tcl > $(FLOW)/utilization_case.log 2>&1; then \
 	  echo "utilization passed a bad design"; exit 1; \
 	elif grep "^FAIL" $(FLOW)/utilization_case.log; then \
@@ -254,12 +254,12 @@ utilization-case: $(FLOW)/route.odb
 	  tail -5 $(FLOW)/utilization_case.log; echo "utilization stopped without a verdict"; exit 1; \
 	fi
 
-slvt-share: $(FLOW)/route.odb
+slvt-share: $(FLOW)/final.gds
 	@$(OPENROAD) scripts/slvt_share.tcl > $(FLOW)/slvt_share.log 2>&1; status=$$?; \
 	grep -E "^(LVT|RVT|SLVT|PASS|FAIL)" $(FLOW)/slvt_share.log || tail -5 $(FLOW)/slvt_share.log; exit $$status
 
 # The check must reject a design with half its cells in SLVT.
-slvt-share-case: $(FLOW)/route.odb
+slvt-share-case: $(FLOW)/final.gds
 	@if CHECK_CASE=tests/cases/slvt_bad.tcl $(OPENROAD) scripts/slvt_share.tcl > $(FLOW)/slvt_share_case.log 2>&1; then \
 	  echo "slvt share passed a bad design"; exit 1; \
 	elif grep "^FAIL" $(FLOW)/slvt_share_case.log; then \

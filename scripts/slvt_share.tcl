@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/final.odb
 set block [ord::get_db_block]
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   puts "case: $::env(CHECK_CASE)"

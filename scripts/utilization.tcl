@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
