@@ -4,6 +4,22 @@ load_checkpoint eco_placed
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
+# The router does not take the routed database's wires as its start: with
+# them in place it routed every net again over them, and its first pass
+# counted 2,078,484 violations at 30%. Every signal and clock net therefore
+# loses its wires and is routed from the guides, which the incremental
+# global route has kept.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets unrouted for detailed routing"
+
 set_routing_layers -signal M2-$signal_top_layer -clock M5-M6
 set drc $report_dir/eco_drc.rpt
 detailed_route -output_drc $drc -verbose 1
