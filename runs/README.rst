@@ -163,10 +163,42 @@ give.
      - --
      - 53.4%
    * - `full_pass <full_pass.rst>`_, run B, commit 9196708
-     - detailed route, fill, GDS; sign-off (timing audits unfinished)
+     - detailed route, fill, GDS; full sign-off run (SPEF)
      - -89.2
      - -10,770
      - -7.3
      - 0
      - 0
      - 53.4%
+   * - `second_pass <second_pass.rst>`_, run C, commit 92b4277
+     - placement, repaired
+     - +0.1
+     - 0
+     - +9.9
+     - --
+     - --
+     - 47.2%
+   * - `second_pass <second_pass.rst>`_, run C, commit 92b4277
+     - clock tree, repaired
+     - +0.2
+     - 0
+     - +7.5
+     - --
+     - --
+     - --
+   * - `second_pass <second_pass.rst>`_, run C, commit 92b4277
+     - global route, hold repaired
+     - -60.4
+     - -7,327
+     - -2.8
+     - 0
+     - --
+     - --
+   * - `second_pass <second_pass.rst>`_, run C, commit 92b4277
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --

@@ -55,9 +55,20 @@ The tracker's way array (32 entries of 2 bits) reaches ``memory_map`` late
 in synthesis, and its flip-flops came out named ``way_q[bit][entry]``
 where the RTL has ``way_q[entry][bit]``. The check then paired each
 flip-flop with the wrong RTL bit. Mapping register arrays to flip-flops
-before ``synth`` gives the RTL's order, as a synthesis of the tracker alone
-showed (``way_q[0][0]`` to ``way_q[31][1]``). That change is committed
-after run C and has not been through layout.
+before ``synth`` gives the RTL's order (``way_q[0][0]`` to
+``way_q[31][1]``). With that change (commit 4059fd3), synthesis gives
+85,192 cells (78,703 logic cells, 25,138 flip-flops), and the ``rtl`` check
+on its floorplan netlist (``signoff run --only rtl``, 963 s) passes every
+item. Its one failure is the pending row for the 14 registers, which
+nothing fails under any more:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 963 s
+           fail pending/registers: nothing fails under the pending row etawah_ha:rtl:registers: remove the row
+           note: not a full proof: 72 of 77618 compare points rest on 20000 random cycles (live_count[0], live_count[1], live_count[2] and 69 more)
+
+Run C itself was built before that change and keeps the 14 differences.
 
 ECO stage
 ---------
@@ -87,3 +98,155 @@ A trial on run B's routed database found 59 slew violators (54 buffers),
 With the timer, its SPEF and the router in one session, detailed routing
 grew past 25 GB while a sign-off run shared the machine, and the kernel
 stopped it. The routing now runs in its own session.
+
+Run C
+-----
+
+Synthesis gave 84,836 cells (78,772 logic cells, 25,140 flip-flops), the
+state registers now in the RTL's encoding. Scan stitching added 1,983 port
+buffers. The later stages are those of run B, and their figures differ
+little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run B
+     - run C
+   * - placement: utilization, setup WNS, hold WNS
+     - 47.2%, 0.0 ps, +9.6 ps
+     - 47.2%, +0.1 ps, +9.9 ps
+   * - tree: cells, clock buffers, gate copies
+     - 116,433, --, 322
+     - 117,509, 3,508, 300
+   * - tree: setup WNS, hold WNS
+     - -3.2 ps, +2.5 ps
+     - +0.2 ps, +7.5 ps
+   * - global route: overflow, wire
+     - 0, 1.38 m
+     - 0, 1.38 m
+   * - global route: setup WNS, TNS, hold WNS
+     - -50.5 ps, -3,963 ps, -1.8 ps
+     - -60.4 ps, -7,327 ps, -2.8 ps
+   * - global route: hold cells
+     - 1,067
+     - 810
+   * - detailed route: iterations, time
+     - 5, 83 min
+     - 8, 67 min
+
+Detailed routing reached no violation in its eighth iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50755.
+   [INFO DRT-0199]   Number of violations = 10821.
+   [INFO DRT-0199]   Number of violations = 9046.
+   [INFO DRT-0199]   Number of violations = 553.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Clock tree trials
+-----------------
+
+Run C keeps run B's tree stage. Trials on run B's scan database, each
+measured at the tree stage on placement parasitics with the tree report of
+commit b9fc3c2, looked for a tree within 350 ps and 80 ps. The stage's
+own tree reads the same there as in run B. Its slowest branches run through
+gates that were never copied, up to about 70 um from their registers, and
+then through two of the builder's levels below the gate, about 150 ps from
+the gate's clock pin to the flop. The builder balances only the mean
+arrival of the gated tree against the ungated one, so it adds delay buffers
+but does not narrow the spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - gates (copies)
+     - SS insertion / skew
+     - FF insertion / skew
+     - clock buffers
+   * - stage of run B and run C
+     - 712 (322)
+     - 412.4 / 88.4 ps
+     - 283.6 / 63.5 ps
+     - 3,595
+   * - parts of at most 32 registers, gate nets left to the copies, ICGx8DC
+     - 964 (574)
+     - 351.6 / 106.5 ps
+     - 260.6 / 90.5 ps
+     - 625
+   * - as above, parts of 16 or more within 20 um
+     - 1,348 (958)
+     - 305.4 / 60.3 ps
+     - 225.5 / 55.4 ps
+     - 720
+   * - every part within 40 um
+     - 2,041
+     - 330.4 / 73.4 ps
+     - 244.9 / 65.2 ps
+     - 958
+   * - parts of 8 or more within 40 um
+     - 1,705 (1,315)
+     - 318.2 / 74.1 ps
+     - 238.5 / 69.3 ps
+     - 809
+
+The last one meets both targets at both corners, with 6 ps to spare on the
+skew at SS, which routing may take. Its gate enables carry more load, and
+setup before repair fell to -239.4 ps at a gate enable (1,901 endpoints),
+which setup repair took to -8.9 ps. None of the trials reached the end of
+the stage (hold repair was still in its first pass when the runs were
+stopped to leave memory to run C's routing), so none is in the flow. The
+last one's stage is kept on the branch ``tree`` (commit 4deb762). The
+clock-pin slew at TT, which sign-off holds to 60 ps, read 105.2 ps on the
+stage's own tree on placement parasitics and up to 165.8 ps at a single
+gate clock pin in the last trial (registers up to 71.5 ps).
+
+ECO on run C
+------------
+
+The ECO stage (``eco.tcl`` of commit 9ce997c) read run C's routed
+database. On its SPEF, before any change:
+
+.. code-block:: text
+
+                                    routed
+   func setup WNS, SS               -113.9
+   func setup TNS, SS             -28126.1
+   func hold WNS, FF                  -5.6
+   shift setup WNS, SS               225.4
+   shift setup TNS, SS                 0.0
+   shift hold WNS, FF                  7.0
+
+The ``shift`` misses of run B are gone with the resets held. In ``func``
+the worst paths end again at the tracker's ``chained_q`` (733 endpoints).
+Repair found 70 slew violators, the test-enable net among them, and mended
+them with 68 buffers and 8 resized drivers. Setup repair took the estimate
+from -113.1 ps to +0.0 ps by resizing 657 cells (492 of them to a faster
+threshold), swapping pins on 24 and cloning 5, and hold repair added 145
+buffers in ``func`` and 13 in ``shift``:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -113.062 |  -130331.5 |   -27596.1 |    733 | u_tracker.chained_q\[5\]_reg/D
+    final |       0 |     657 |        0 |      5 |    24 |    +0.0% |    0.016 |  -118461.0 |        0.0 |      0 | u_vb_tags.snap_tag_q\[24\]_reg/D
+   [INFO RSZ-0051] Resized 657 instances: 165 up, 0 up match, 0 down, 492 VT
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   eco: 1128 cells new, resized or moved; 2308 nets unrouted
+
+The new cells' nets carry no parasitics during repair (the timer warns
+EST-0027), so that the figures after routing decide.
+
+The first ECO routing (``eco_route.tcl`` of commit 9ce997c) kept the
+routed wires of the 110,000 untouched nets and routed only the others, as
+was intended. The router did not start from those wires, however: it ran
+track assignment on every net, as in a first routing, and its first pass
+counted 2,078,484 violations at 30%, against 12,481 at that point in the
+first routing. It was stopped. ``eco_route.tcl`` of commit e0450be removes
+every wire and routes all nets from the guides of the incremental global
+route, at the cost of a full detailed route.
