@@ -250,3 +250,26 @@ counted 2,078,484 violations at 30%, against 12,481 at that point in the
 first routing. It was stopped. ``eco_route.tcl`` of commit e0450be removes
 every wire and routes all nets from the guides of the incremental global
 route, at the cost of a full detailed route.
+
+The routing of commit e0450be ended with no violation after eight
+iterations (50,707, 10,398, 8,828, 413, 62, 9, 7, 7, 0), and the stage's
+report on a new extraction reads:
+
+.. code-block:: text
+
+                                 after ECO
+   func setup WNS, SS               -306.2
+   func setup TNS, SS              -5778.6
+   func hold WNS, FF                 -10.7
+   shift setup WNS, SS               221.3
+   shift setup TNS, SS                 0.0
+   shift hold WNS, FF                  8.9
+
+The total negative slack fell from -28,126 ps to -5,779 ps, but the worst
+path now ends at a tag-set clock gate's enable
+(``u_vb_tags.snap_valid_q[3]`` to ``g_set[18].g_tag[3].u_tag_gate.u_icg``,
+-306.2 ps), whose net has 728 ps of slew on the new routes (``wire37115``,
+695 ps). That net was routed afresh with every other one, and the repair
+before it saw the old routes. The ECO as it stands does not close timing,
+and no sign-off run has read its result. Fill and GDS were written
+(``final.odb``); the own checks and sign-off were not run on them.

@@ -2,7 +2,7 @@
 
 Etawah-HA is one home-agent slice of a 2- to 8-socket server die. It tracks broadcast MOESI coherence for the 64-byte lines of one memory channel: it snoops every socket, collects the answers, resolves writebacks that cross snoops, and returns each line from a dirty answer, from its 256-line victim buffer (nine 256x64 SRAMs with SEC-DED) or from memory. It has credit-based fabric ports, a valid/ready memory-controller port and an AHB-Lite register port, and is built in ASAP7 at 850 MHz and signed off flat.
 
-**Status: not signed off.** The base revision's RTL is frozen at commit 16f1968 (32 tracker entries). It has been routed twice in the frozen outline (275.40 x 183.60 um) with no router violation, and run B is streamed to GDS. Run B has a complete `signoff` run (runs/full_pass.rst): 24 checks pass, `clocks` fails on clock-pin slew at the typical corner, and `rtl`, `slack` and `electrical` are open. Run C (runs/second_pass.rst) carries the fixes that run called for and a new ECO stage on the routed database; it is routed with no violation, and its ECO stage repaired setup and hold on the routed database's parasitics, but the ECO's detailed routing was still running when this revision of the README was written, so run C has no final database, GDS or sign-off run yet. The final revision (dirty-data forwarding) exists as patches in eco/fwd/ and has been placed in the base floorplan, not routed.
+**Status: not signed off.** The base revision's RTL is frozen at commit 16f1968 (32 tracker entries). It has been routed twice in the frozen outline (275.40 x 183.60 um) with no router violation, and run B is streamed to GDS. Run B has a complete `signoff` run (runs/full_pass.rst): 24 checks pass, `clocks` fails on clock-pin slew at the typical corner, and `rtl`, `slack` and `electrical` are open. Run C (runs/second_pass.rst) carries the fixes that run called for and a new ECO stage on the routed database; it is routed with no violation, and its ECO stage repaired setup and hold on the routed database's parasitics and routed the design again with no violation, but timing after that routing is worse at its worst path (-306.2 ps at a tag-set clock gate's enable, our own extraction), and no sign-off run has read run C yet. The final revision (dirty-data forwarding) exists as patches in eco/fwd/ and has been placed in the base floorplan, not routed.
 
 ![Routed design](runs/etawah_ha_final.png)
 
@@ -12,7 +12,7 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | not met: -89.2 ps routed in run B (sign-off); -113.9 ps routed in run C before its ECO, +0.0 ps estimated after the ECO's repair, not yet routed | runs/second_pass.rst |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | not met: -89.2 ps routed in run B (sign-off); -113.9 ps routed in run C before its ECO, -306.2 ps after it (own extraction) | runs/second_pass.rst |
 | AHB clock | 5.0 ns | worst hclk setup slack +2.26 ns at SS, routed (run B) | runs/full_pass.rst |
 | clock insertion delay | at most 350 ps | not met: 429.4 ps at SS; 312.8 ps at FF, routed (run B, SPEF) | runs/full_pass.rst |
 | clock skew | at most 80 ps | not met: 108.1 ps at SS, 88.3 ps at FF, routed (run B, SPEF) | runs/full_pass.rst |
@@ -43,7 +43,7 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 - The clock tree: insertion delay at SS, skew at both corners, and clock-pin slew at the typical corner (sign-off's `clocks`). Trial trees reach the insertion and skew targets on placement parasitics but have not been through the stage (runs/second_pass.rst).
-- Run C after its ECO: routing, final database, GDS and a sign-off run. The ECO's repair took setup from -113.9 ps to +0.0 ps and hold at FF from -5.6 ps to +10.0 ps on the routed parasitics with new nets unannotated; the figures after routing decide.
+- Run C after its ECO: the repair took setup from -113.9 ps to +0.0 ps and hold at FF from -5.6 ps to +10.0 ps on the routed parasitics, but the ECO's full reroute left -306.2 ps of setup (TNS -5,779 ps, from -28,126) and -10.7 ps of hold on our own extraction, the worst at a tag-set clock gate's enable with 728 ps of slew. No sign-off run has read it.
 - Run B's misses that run C is built to clear, and that no sign-off run has confirmed yet: setup and hold in `func` (run B: -89.2 ps, -7.3 ps), `shift` mode from `rst_n` (run C's routed database: +225.4 ps setup, +7.0 ps hold on our own extraction), slew at the tag-set gates' SE pins and port buffers.
 - The rtl check on run C's netlist: synthesis named the tracker's way array bit by entry, so 14 registers were paired wrongly. The synthesis fix (commit 4059fd3) passes the check on a floorplan netlist and has not been through layout.
 - Routing of the final revision.
