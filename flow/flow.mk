@@ -287,6 +287,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory
 
 # Both revisions side by side: the final revision starts from the base
 # revision's floorplan, and their detailed routes take turns (ROUTE_LOCK).
+# Once both are done, their macros and power grids are compared.
 signoff: $(FLOW)/floorplan.odb
 	@$(CHECK_MAKE) signoff-level > $(BUILD)/make_signoff_base.log 2>&1 & base=$$!; \
 	$(CHECK_MAKE) fwd-signoff > $(BUILD)/make_signoff_fwd.log 2>&1 & fwd=$$!; \
@@ -294,8 +295,10 @@ signoff: $(FLOW)/floorplan.odb
 	wait $$base || failed="$$failed etawah_ha"; \
 	wait $$fwd || failed="$$failed etawah_ha_fwd"; \
 	for log in $(BUILD)/make_signoff_base.log $(BUILD)/make_signoff_fwd.log; do echo "=== $$log"; tail -n 12 $$log; done; \
+	echo "=== compare-revisions"; \
+	$(CHECK_MAKE) compare-revisions || failed="$$failed compare-revisions"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions passed"
+	echo "signoff: both revisions passed, with macros and power grid alike"
 
 # One level: GDS, then the sign-off run in the background beside the
 # project's own checks

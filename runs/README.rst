@@ -282,3 +282,11 @@ give.
      - 0
      - --
      - --
+   * - `revision_compare <revision_compare.rst>`_, run D's final database against the final revision's grt.odb
+     - macros and power grid compared
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 11 macros, 40 supply groups identical

@@ -71,4 +71,51 @@ fwd-final: fwd-floorplan
 fwd-signoff: fwd-floorplan
 	@$(FWD_MAKE) -o $(FWD_FLOW)/floorplan.odb signoff-level SIGNOFF_CONFIG=signoff/etawah_ha_fwd.toml
 
-.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff
+# REVISION COMPARISON
+# The eleven macros and the supply wires and vias of both final databases
+# must be identical. Sign-off's frozen check of the final revision covers
+# ports, pins, pin order and outline only.
+REVISION_BASE ?= $(FLOW)/final.odb
+REVISION_FINAL ?= $(FWD_FLOW)/final.odb
+REVISION_REPORT ?= $(BUILD)/revision_compare.rpt
+REVISION_CASE := $(BUILD)/revision_compare_case
+
+compare-revisions:
+	@rm -f $(REVISION_REPORT)
+	@COMPARE_BASE=$(REVISION_BASE) COMPARE_FINAL=$(REVISION_FINAL) COMPARE_REPORT=$(REVISION_REPORT) \
+	  $(OPENROAD) scripts/compare_revisions.tcl > $(BUILD)/revision_compare.log 2>&1; status=$$?; \
+	if [ -s $(REVISION_REPORT) ]; then cat $(REVISION_REPORT); else tail -5 $(BUILD)/revision_compare.log; fi; \
+	exit $$status
+
+# The comparison must fail on copies of the final database with bank 3 one
+# row north, with one VDD strap on M5 moved one track, and with one VSS via
+# array from M7 to M8 removed, each time naming that macro or that net and
+# layer alone; and it must fail when a database is missing. This target
+# passes only when all four fail so.
+compare-revisions-case:
+	@mkdir -p $(REVISION_CASE)
+	@rm -f $(REVISION_CASE)/*.odb $(REVISION_CASE)/*.rpt
+	@CASE_SOURCE=$(REVISION_FINAL) CASE_DIR=$(REVISION_CASE) $(OPENROAD) tests/cases/revision_compare_bad.tcl \
+	  > $(REVISION_CASE)/copies.log 2>&1 || { tail -5 $(REVISION_CASE)/copies.log; exit 1; }
+	@grep -E "^(macro_moved|strap_moved|via_removed):" $(REVISION_CASE)/copies.log
+	@status=0; \
+	for copy in macro_moved strap_moved via_removed missing; do \
+	  case $$copy in \
+	    macro_moved) expected='^macro +u_vb_data\.u_vb_bank\[3\]\.u_macro .* differs' ;; \
+	    strap_moved) expected='^grid +VDD +wires +M5 .* differs' ;; \
+	    via_removed) expected='^grid +VSS +vias +via7_8_[0-9_]+ .* differs' ;; \
+	    missing) expected='^FAIL cannot read' ;; \
+	  esac; \
+	  log=$(REVISION_CASE)/$$copy.log; \
+	  if COMPARE_BASE=$(REVISION_BASE) COMPARE_FINAL=$(REVISION_CASE)/$$copy.odb COMPARE_REPORT=$(REVISION_CASE)/$$copy.rpt \
+	      $(OPENROAD) scripts/compare_revisions.tcl > $$log 2>&1; then \
+	    echo "$$copy: the comparison passed a bad database"; status=1; \
+	  elif grep -qE "$$expected" $$log && [ "$$(grep -cE '^(macro|grid) .* differs' $$log)" -le 1 ]; then \
+	    grep -E "$$expected|^FAIL" $$log; echo "$$copy: rejected for the expected reason, as it must be"; \
+	  else \
+	    tail -5 $$log; echo "$$copy: the comparison failed without the expected reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff compare-revisions compare-revisions-case

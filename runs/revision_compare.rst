@@ -1,0 +1,163 @@
+Macros and power grid of the two revisions
+==========================================
+
+The final revision is placed and routed on the base revision's floorplan
+database, so its eleven SRAM macros and its power grid must be the base
+revision's. Sign-off's frozen check of the final revision covers
+ports, pins, pin order and outline, and none of the macros or the grid.
+``make compare-revisions`` covers them with ``scripts/compare_revisions.tcl``,
+which reads both databases in one OpenROAD session and compares:
+
+- every instance whose master is a block: name, master, location,
+  orientation and placement status;
+- the special wires of the supply nets (VDD and VSS), grouped by net and
+  layer, as sorted lists of boxes with their shape type in database units;
+- the vias of the same wires, grouped by net and via name, as sorted lists
+  of via origins, and the cut and metal shapes of every via definition.
+
+Lists must be equal, not only their counts, so one strap moved by a track
+or one via array left out is found. The report
+(``build/revision_compare.rpt``) has a line for each macro and for each net
+and layer or via, with the counts of both databases, then PASS or FAIL with
+the differing shapes. The script fails when it cannot read a database or
+finds no macros or no supply wires. ``make signoff`` runs the comparison
+once both revisions are built, and fails when it fails.
+
+What ran
+--------
+
+The final revision's detailed route was still running, so it has no final
+database yet. We compared the base revision's final database with the
+final revision's global-routed database instead. Both are run D's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - database
+   * - base
+     - run D's ``flow/final.odb`` (routed, ECO, fill)
+   * - final revision
+     - ``fwd/flow/grt.odb`` of the final revision on run D's floorplan
+       (global route, no fill)
+
+They were linked into our own build folder as ``build/flow/final.odb`` and
+``build/fwd/flow/grt.odb``, and the run was::
+
+   make compare-revisions THREADS=2 REVISION_FINAL=build/fwd/flow/grt.odb
+
+It took about 20 s and ended with::
+
+   PASS 11 macros and 40 supply groups identical
+
+Every macro is FIRM at the same place and orientation in both. The banks
+sit in one row at y = 41.040 um, and the payload SRAMs at y = 163.632 um:
+
+.. code-block:: text
+
+   macro  u_tracker.u_payload[0].u_macro   fakeram7_64x28    123.070   163.632 R0     FIRM   same
+   macro  u_vb_data.u_vb_bank[0].u_macro   fakeram_256x64      1.080    41.040 MY     FIRM   same
+   macro  u_vb_data.u_vb_check.u_macro     fakeram_256x64    116.992    41.040 MY     FIRM   same
+
+The supply wires, the same in both databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD wires
+     - VDD length (um)
+     - VSS wires
+     - VSS length (um)
+   * - M1
+     - 669
+     - 78,968.2
+     - 666
+     - 79,397.0
+   * - M2
+     - 669
+     - 78,968.2
+     - 666
+     - 79,397.0
+   * - M3
+     - 14,658
+     - 1,319.2
+     - 14,739
+     - 1,326.5
+   * - M5
+     - 247
+     - 13,633.8
+     - 248
+     - 13,672.2
+   * - M6
+     - 320
+     - 18,168.1
+     - 321
+     - 18,649.6
+   * - M7
+     - 50
+     - 8,924.4
+     - 51
+     - 9,240.6
+   * - M8
+     - 22
+     - 6,011.3
+     - 23
+     - 6,284.5
+
+The M3 wires are the short pieces of the stacked vias from M2 to M5. VDD
+has 62,538 vias under 13 via names and VSS 63,017 under 13, also the same
+in both, among them 1,100 and 1,173 arrays from M7 to M8
+(``via7_8_544_1600_21_7_78_78``). The base side is routed and filled and
+the final side is not, so routing and fill leave the special wires alone.
+
+Bad inputs
+----------
+
+``make compare-revisions-case`` spoils three copies of the final
+revision's database (``tests/cases/revision_compare_bad.tcl``, written to
+``build/revision_compare_case/``) and compares each with the base. It
+passes only when each comparison fails and names the spoilt macro, or net
+and layer, and nothing else. A missing database must also fail. On the
+same two databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - result
+   * - ``macro_moved``
+     - bank 3 one row (0.270 um) north
+     - FAIL, bank 3 alone differs
+   * - ``strap_moved``
+     - one VDD strap on M5 one track (0.048 um) east
+     - FAIL, VDD M5 alone differs (247 wires in both)
+   * - ``via_removed``
+     - one VSS via array from M7 to M8 removed
+     - FAIL, VSS ``via7_8_544_1600_21_7_78_78`` alone differs (1,173 and 1,172)
+   * - ``missing``
+     - no database
+     - FAIL, cannot read
+
+From the report of ``strap_moved``:
+
+.. code-block:: text
+
+   grid   VDD  wires M5                                 247     247      13633.8      13633.8 differs
+
+   FAIL 1 difference
+     grid VDD M5 wires in database units, 1 only in base {151632 164016 151752 169488 STRIPE}, 1 only in final {151680 164016 151800 169488 STRIPE}
+
+Not yet checked
+---------------
+
+- The comparison has not read the final revision's final database. Until
+  ``build/fwd/flow/final.odb`` exists, ``make compare-revisions`` without
+  ``REVISION_FINAL`` fails with ``FAIL cannot read``, as it must. It has to
+  pass on that database, in ``make signoff``, before the exit criterion on
+  macros is met.
+- The failures for no macros and for no supply wires have no bad input of
+  their own.
+- Only special wires are compared. Supply pins belong to sign-off's frozen
+  check.

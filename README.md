@@ -55,7 +55,7 @@ Open (each with its figure in signoff/pending):
 - Slew on run D: 47 pins on four nets over 0.32 ns (worst 0.387 ns at SS), three of them already driven by SLVT cells, so only new cells and a reroute can mend them.
 - An ECO that routes only the nets it changes: this router cannot start from the routed wires (runs/eco_stage.rst), so an ECO that adds cells costs a full detailed route.
 - Hold cells: the tree and its repair still add 10,348 cells in `func`, 8,066 of their endpoints on scan links across leaf nets.
-- The final revision's detailed route, ECO and sign-off run, and the comparison of the two revisions.
+- The final revision's detailed route, ECO and sign-off run, and the comparison of its macros and power grid with the base revision's on its final database (`make compare-revisions`, which `make signoff` runs). Against its global-routed database the comparison passes: 11 macros and 40 supply groups identical (runs/revision_compare.rst).
 
 ## Tools
 
@@ -65,7 +65,7 @@ The build needs Yosys (with read_slang), OpenROAD, Verilator, KLayout's Python m
 
     make ci
 
-runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: run D's stages took about five hours to GDS on a shared machine (detailed routing 110 minutes), and a sign-off run takes about three. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the hand-off views of the final database to build/flow/views/ (or `VIEWS_DIR`) and checks each of them: the GDS, the LEF abstract, netlists with and without supplies, and at SS and FF the SPEF, a Liberty timing model and the constraints of both modes as read.
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each, then compares the two final databases' macros and power grid; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: run D's stages took about five hours to GDS on a shared machine (detailed routing 110 minutes), and a sign-off run takes about three. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the hand-off views of the final database to build/flow/views/ (or `VIEWS_DIR`) and checks each of them: the GDS, the LEF abstract, netlists with and without supplies, and at SS and FF the SPEF, a Liberty timing model and the constraints of both modes as read.
 
 ## Repository
 
