@@ -12,6 +12,7 @@ export FLOW_HOME
 
 help:
 	@echo "targets: sim model synth floorplan place scan cts global-route route final ci signoff"
+	@echo "views: views (base revision) fwd-views (final revision) all-views, and views-case"
 	@echo "checks: clock-tree-report utilization slvt-share, each with a -case target"
 
 # Landing checks: signoff's function group, the flow through global placement, the floorplan rules and the early checks

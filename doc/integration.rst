@@ -212,26 +212,86 @@ What the block needs from the chip
 Hand-off views
 --------------
 
-The views below will be built by make from the routed database of each
-revision, ``etawah_ha`` and ``etawah_ha_fwd``. They are not yet produced.
+Each revision's views are written from its final database into a folder
+of their own: ``build/views/etawah_ha/`` by ``make views`` and
+``build/views/etawah_ha_fwd/`` by ``make fwd-views``. ``make all-views``
+builds both, one after the other. The cell is ``etawah_ha`` in both
+revisions, so the chip can take either one without a change to its
+netlist. In the table, MODE is ``func`` or ``shift`` and CORNER is ``SS``
+or ``FF``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+     - read back
+   * - ``etawah_ha.gds``
      - full layout, with the SRAMs referenced by name, because the kit has
        no layout for them
-   * - LEF
-     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M8, and
-       obstructions on M1 to M8
-   * - Liberty
-     - timing model at SS and FF for each mode, with the port timing and
-       the clock insertion delay
-   * - netlist
-     - Verilog netlist after routing, scan chains included
-   * - SPEF
+     - by KLayout: one top cell ``etawah_ha``, the abstract's outline as
+       its bounding box, and all 11 SRAMs placed
+   * - ``etawah_ha.lef``
+     - abstract with the outline, signal pins on M4 and M5, ``VDD`` and
+       ``VSS`` on M8, and M1 to M8 blocked whole
+     - by OpenROAD, as the master of the timing model's check
+   * - ``etawah_ha.v``
+     - netlist after routing, scan chains included, without taps and fill
+     - linked by OpenROAD in each corner's libraries, with the abstract's
+       pins as its ports
+   * - ``etawah_ha.pg.v``
+     - the same netlist with supplies, taps and fill, for LVS
+     - linked by OpenROAD, with every cell's supply pins on ``VDD`` and
+       ``VSS``
+   * - ``etawah_ha.CORNER.spef``
      - parasitics of the routed block
-   * - SDC
-     - one constraint file for each mode, ``func`` and ``shift``
+     - read onto the linked netlist, with every driver that has a load
+       annotated
+   * - ``etawah_ha.MODE.CORNER.lib``
+     - timing model, with the port timing and the clock insertion delay
+     - linked under a one-instance top with the abstract as its master.
+       Its pins must equal the abstract's, ``clk`` and ``hclk`` must be
+       clock pins, and ports must be timed through it. Every
+       clock-to-output arc must be faster at FF than at SS.
+   * - ``etawah_ha.MODE.CORNER.sdc``
+     - constraints as written by the timer
+     - read onto the netlist and SPEF without error, after which setup and
+       hold must equal the timing report. No file or path may appear in
+       it.
+   * - ``etawah_ha.MODE.CORNER.timing.rpt``
+     - worst slack, TNS and failing endpoints for setup and hold, and the
+       worst paths, with clocks propagated
+     - used by the constraints' check
+   * - ``etawah_ha.ir.rpt``
+     - static drop of each rail at SS, in mV and percent of the supply
+     - both rails' figures found
+   * - ``etawah_ha.readback.rpt``
+     - the read-back's PASS and FAIL lines
+     -
+
+The kit's extraction rules have one RC corner, so both SPEF files hold
+the same values. The port budgets count from the mean clock arrival at
+the registers, which the timer writes as the clock pin of the register
+nearest that mean. That register differs between the corners, so each
+corner has its own constraint file.
+
+The timing models are written from the constraints without their
+``set_driving_cell``, because ``write_timing_model`` would count the
+driver of ``clk`` into every arc. The chip supplies its own drivers. The
+``shift`` models hold ``test_mode``, ``test_se``, ``rst_n`` and
+``hresetn`` by case analysis, as the ``shift`` constraints do, so they
+time the chains and the ports that stay active while they shift.
+
+We write and read every view with the libraries of one corner in the
+session. With both corners loaded, the fast model took the slow
+corner's clock-to-output, which would hide hold misses at the top. A
+view that is missing or fails its read-back fails the target, and
+``make views-case`` shows the read-back rejecting a constraint file cut
+off halfway and a model with one pin missing.
+
+The drop report is our own analysis of the final database. It uses the
+feed points of the sign-off configuration, 4 mW for each 256x64 bank and
+1 mW for each 64x28 SRAM, and the timer's power of the standard cells at
+SS with 10% input activity and the routed parasitics. Sign-off's ``ir``
+check uses the workload's activity instead, so its figures replace
+these.

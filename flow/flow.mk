@@ -141,26 +141,111 @@ $(FLOW)/final.gds: $(FLOW)/final.stamp
 	@grep -E "^(vias|warning)" $(FLOW)/stream.log
 
 # HAND-OFF VIEWS
-# From the final database, one OpenROAD session for each corner and step:
-# the model step writes the corner's SPEF and timing model (at SS also the
-# abstract and netlists), and func and shift the constraints of that mode
-# as read at the corner. Every session checks what it wrote.
-export VIEWS_DIR ?= $(FLOW)/views
+# From the final database into a folder for each revision. Every corner,
+# step and mode is a session of its own, two at a time: the functional
+# model session extracts the corner's SPEF (at SS also the abstract and
+# netlists), the others read it. The views are then read back, each by the
+# tool that would use it, and any FAIL fails the target.
+REVISION ?= $(TOP)
+VIEWS_ROOT ?= build/views
+export VIEWS_DIR := $(VIEWS_ROOT)/$(REVISION)
+export VIEWS_WORK := $(FLOW)/views
+VIEWS_JOBS ?= 2
+VIEWS_WRITES := $(foreach corner,SS FF,$(foreach step,model constraints,$(foreach mode,func shift,$(VIEWS_WORK)/write.$(corner).$(step).$(mode).ok)))
+VIEWS_WRITES += $(VIEWS_WORK)/write.SS.ir.func.ok
+VIEWS_CHECKS := $(foreach corner,SS FF,$(foreach step,model netlist,$(foreach mode,func shift,$(VIEWS_WORK)/check.$(corner).$(step).$(mode).ok)))
+VIEWS_CHECKS += $(VIEWS_WORK)/check.SS.supplies.func.ok $(VIEWS_WORK)/check.files.ok
+
 views: $(FLOW)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/$(TOP).*
-	cp $< $(VIEWS_DIR)/$(TOP).gds
-	@if [ -s $(VIEWS_DIR)/$(TOP).gds ]; then echo "PASS $(TOP).gds from $<"; else echo "FAIL $(TOP).gds is empty"; exit 1; fi
-	@for corner in SS FF; do \
-	  for step in model func shift; do \
-	    log=$(FLOW)/views_$${corner}_$$step.log; \
-	    echo "openroad flow/views.tcl $$corner $$step > $$log"; \
-	    VIEWS_CORNER=$$corner VIEWS_STEP=$$step $(OPENROAD) flow/views.tcl > $$log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|clock to)" $$log; \
-	    if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $$log | tail -5; exit 1; fi; \
-	  done; \
-	done
-	@ls -l $(VIEWS_DIR)
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(FLOW)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	@date +%s > $(VIEWS_WORK)/started
+	+@$(MAKE) --no-print-directory -k -O -j$(VIEWS_JOBS) views-sessions || touch $(VIEWS_WORK)/failed
+	@grep -h -E "^(PASS|FAIL)" $(VIEWS_WORK)/check.*.log > $(VIEWS_DIR)/$(TOP).readback.rpt; \
+	echo "views $(REVISION): $$(( ($$(date +%s) - $$(cat $(VIEWS_WORK)/started)) / 60 )) min," \
+	  "read-back $$(grep -c ^PASS $(VIEWS_DIR)/$(TOP).readback.rpt) PASS, $$(grep -c ^FAIL $(VIEWS_DIR)/$(TOP).readback.rpt) FAIL"; \
+	ls -l $(VIEWS_DIR); \
+	test ! -e $(VIEWS_WORK)/failed
+
+views-sessions: $(VIEWS_WRITES) $(VIEWS_CHECKS)
+
+# One OpenROAD session, its corner, step and mode taken from the name
+define views_session
+	@set -- $(subst ., ,$(basename $(notdir $@))); \
+	case $$1.$$3 in \
+	  write.ir) script=flow/views_ir.tcl ;; \
+	  write.*) script=flow/views.tcl ;; \
+	  check.*) script=scripts/views_check.tcl ;; \
+	esac; \
+	log=$(basename $@).log; \
+	echo "openroad $$script $$2 $$3 $$4 > $$log"; \
+	VIEWS_CORNER=$$2 VIEWS_STEP=$$3 VIEWS_MODE=$$4 $(OPENROAD) $$script > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|setup|hold|VDD|VSS) " $$log; \
+	if [ $$status -ne 0 ]; then \
+	  grep -E "ERROR|Error" $$log | tail -5; echo "FAIL $$script $$2 $$3 $$4 ended with status $$status" | tee -a $$log; exit 1; \
+	fi; \
+	touch $@
+endef
+
+# The corner's SPEF comes from its functional model session.
+$(VIEWS_WORK)/write.%.model.func.ok:
+	$(views_session)
+$(VIEWS_WORK)/write.%.model.shift.ok: $(VIEWS_WORK)/write.%.model.func.ok
+	$(views_session)
+$(VIEWS_WORK)/write.%.constraints.func.ok: $(VIEWS_WORK)/write.%.model.func.ok
+	$(views_session)
+$(VIEWS_WORK)/write.%.constraints.shift.ok: $(VIEWS_WORK)/write.%.model.func.ok
+	$(views_session)
+$(VIEWS_WORK)/write.SS.ir.func.ok: $(VIEWS_WORK)/write.SS.model.func.ok
+	$(views_session)
+
+# Read-back. The abstract and the netlists come from the slow corner's
+# functional model session.
+$(VIEWS_WORK)/check.%.model.func.ok: $(VIEWS_WORK)/write.SS.model.func.ok $(VIEWS_WORK)/write.%.model.func.ok
+	$(views_session)
+$(VIEWS_WORK)/check.%.model.shift.ok: $(VIEWS_WORK)/write.SS.model.func.ok $(VIEWS_WORK)/write.%.model.shift.ok
+	$(views_session)
+$(VIEWS_WORK)/check.%.netlist.func.ok: $(VIEWS_WORK)/write.SS.model.func.ok $(VIEWS_WORK)/write.%.constraints.func.ok
+	$(views_session)
+$(VIEWS_WORK)/check.%.netlist.shift.ok: $(VIEWS_WORK)/write.SS.model.func.ok $(VIEWS_WORK)/write.%.constraints.shift.ok
+	$(views_session)
+$(VIEWS_WORK)/check.SS.supplies.func.ok: $(VIEWS_WORK)/write.SS.model.func.ok
+	$(views_session)
+
+# GDS by KLayout, the constraints' file references, the IR report, and
+# the models of the two corners against each other
+$(VIEWS_WORK)/check.files.ok: $(VIEWS_WRITES)
+	@echo "$(PYTHON_EXE) scripts/views_check.py > $(basename $@).log"
+	@$(PYTHON_EXE) scripts/views_check.py > $(basename $@).log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|clock to)" $(basename $@).log || tail -5 $(basename $@).log; \
+	if [ $$status -ne 0 ]; then echo "FAIL scripts/views_check.py ended with status $$status" | tee -a $(basename $@).log; exit 1; fi
+	@touch $@
+
+# The read-back must reject a constraints file cut short and a timing
+# model with a pin missing, both made from the views by
+# tests/cases/views_bad.py. This target passes only when it does.
+VIEWS_CASE := $(BUILD)/views_case
+views-case:
+	@rm -rf $(VIEWS_CASE)
+	@mkdir -p $(VIEWS_CASE)
+	@$(PYTHON_EXE) tests/cases/views_bad.py $(VIEWS_DIR) $(VIEWS_CASE)/views $(TOP)
+	@status=0; \
+	for step in model netlist; do \
+	  log=$(VIEWS_CASE)/check.SS.$$step.func.log; \
+	  echo "openroad scripts/views_check.tcl SS $$step func > $$log"; \
+	  if VIEWS_DIR=$(VIEWS_CASE)/views VIEWS_WORK=$(VIEWS_CASE) VIEWS_CORNER=SS VIEWS_STEP=$$step VIEWS_MODE=func \
+	      $(OPENROAD) scripts/views_check.tcl > $$log 2>&1; then \
+	    echo "the $$step read-back passed a bad view"; status=1; \
+	  fi; \
+	  grep "^FAIL" $$log; \
+	done; \
+	if [ $$status -eq 0 ] && grep -q "^FAIL .*missing from the model: fab_req_in_valid" $(VIEWS_CASE)/check.SS.model.func.log \
+	    && grep -q "^FAIL $(TOP).func.SS.sdc: read_sdc failed" $(VIEWS_CASE)/check.SS.netlist.func.log; then \
+	  echo "the read-back rejected both bad views, as it must"; \
+	else \
+	  echo "the read-back did not give the expected verdicts"; exit 1; \
+	fi
 
 # Generated and committed: the chip's feed points on the block's M8 straps
 $(SOURCES_FILE): $(FLOW)/sources.stamp
@@ -363,4 +448,4 @@ FORCE:
 
 .PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture final-picture FORCE
 .PHONY: scan-shift scan-shift-case four-state four-state-case
-.PHONY: cts global-route route eco final views clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
+.PHONY: cts global-route route eco final views views-sessions views-case clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff

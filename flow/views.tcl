@@ -3,10 +3,9 @@ source [file join [file dirname [info script]] config.tcl]
 set flow_dir $::env(FLOW_DIR)
 set views_dir $::env(VIEWS_DIR)
 set top $::env(TOP)
-set process $::env(VIEWS_CORNER)
-set step $::env(VIEWS_STEP)     ;# model, or the mode whose constraints are written
+set step $::env(VIEWS_STEP)     ;# model or constraints
+set mode $::env(VIEWS_MODE)
 set_thread_count $::env(THREADS)
-file mkdir $views_dir
 
 proc read_text {path} {
   set channel [open $path]
@@ -23,42 +22,17 @@ proc check {passed message} {
   }
 }
 
-# LIBRARIES
-# One corner a session: with both loaded, the fast model takes the slow
-# clock-to-output, which hides hold misses at the top.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt [concat $vt_list $repair_vt_list] {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1140
-foreach vt [concat $vt_list $repair_vt_list] {
-  foreach lib [list \
-      asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib] {
-    read_liberty $lib_dir/$lib
-  }
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
+source [file join [file dirname [info script]] corner.tcl]
 
 read_db $flow_dir/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ABSTRACT AND NETLISTS
-# Written once, in the slow corner's model session. Every layer that the
-# block uses is blocked whole in the abstract. Taps and fill are kept only
-# in the netlist with supplies, which serves LVS.
-if {$step eq "model" && $process eq "SS"} {
+# Written once, in the slow corner's functional model session. Every layer
+# that the block uses is blocked whole in the abstract. Taps and fill are
+# kept only in the netlist with supplies, which serves LVS.
+if {$step eq "model" && $mode eq "func" && $process eq "SS"} {
   set lef $views_dir/$top.lef
   write_abstract_lef -bloat_occupied_layers $lef
   write_verilog -remove_cells {TAPCELL* FILLER*} $views_dir/$top.v
@@ -84,10 +58,10 @@ if {$step eq "model" && $process eq "SS"} {
 
 # PARASITICS
 # The kit's extraction rules have one RC corner, so both corners' SPEF
-# hold the same values. Each model session extracts its corner's copy, and
-# the constraint sessions read it back.
+# hold the same values. Each functional model session extracts its
+# corner's copy, and the other sessions of the corner read it back.
 set spef $views_dir/$top.$process.spef
-if {$step eq "model"} {
+if {$step eq "model" && $mode eq "func"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
@@ -96,76 +70,60 @@ if {$step eq "model"} {
   check [expr {[string is digit -strict $nets] && $nets > 0}] "*D_NET entries in $top.$process.spef: $nets"
 }
 read_spef $spef
+set ::clock_tree_built 1
 
 # TIMING MODEL
-# Clock-to-output of a model, the delay at the smallest load of each
-# output's rise from a clock edge, keyed by clock and port
-proc clock_to_output {text} {
-  set delays {}
-  set type {}
-  foreach line [split $text \n] {
-    if {[regexp {pin\("(.+)"\)} $line -> port]} {
-      set clock {}
-      set type {}
-    }
-    regexp {related_pin : "(.+)"} $line -> clock
-    regexp {timing_type : (\w+)} $line -> type
-    if {$type eq "rising_edge" && ![dict exists $delays "$clock $port"]
-        && [regexp {values\("(-?[0-9.]+)} $line -> delay]} {
-      dict set delays "$clock $port" $delay
-    }
-  }
-  return $delays
-}
-
-# Functional mode, with clocks propagated through the routed tree
-set ::clock_tree_built 1
+# From the mode's constraints without port drivers (flow/views.sdc), with
+# clocks propagated through the routed tree
 if {$step eq "model"} {
   read_sdc flow/views.sdc
   set_propagated_clock [all_clocks]
-  set liberty $views_dir/$top.$process.lib
-  write_timing_model -library_name ${top}_$process $liberty
+  set liberty $views_dir/$top.$mode.$process.lib
+  write_timing_model -library_name ${top}_${mode}_$process $liberty
 
   set text [read_text $liberty]
   foreach clock {clk hclk} {
-    check [regexp "pin\\(\"$clock\"\\) \{\\s*direction : input;\\s*clock : true;" $text] "$clock is a clock pin of the model"
+    check [regexp "pin\\(\"$clock\"\\) \{\\s*direction : input;\\s*clock : true;" $text] "$clock is a clock pin of $top.$mode.$process.lib"
   }
   foreach type {setup_rising hold_rising rising_edge} {
     set arcs [regexp -all "timing_type : $type;" $text]
     check [expr {$arcs > 0}] "$arcs $type arcs"
   }
-
-  # A fast model must be faster than the slow one on every clocked output.
-  if {$process ne "SS"} {
-    set slow [clock_to_output [read_text $views_dir/$top.SS.lib]]
-    set fast [clock_to_output $text]
-    set faster 0
-    dict for {arc delay} $fast {
-      if {[dict exists $slow $arc] && $delay < [dict get $slow $arc]} {
-        incr faster
-      }
-    }
-    foreach arc [lsort [dict keys $fast]] {
-      if {[string match "clk fab_*" $arc] && [dict exists $slow $arc]} {
-        puts "clock to output $arc: $process [dict get $fast $arc] ps, SS [dict get $slow $arc] ps"
-        break
-      }
-    }
-    check [expr {$faster > 0 && $faster == [dict size $fast] && $faster == [dict size $slow]}] \
-      "clock to output at $process below SS on $faster of [dict size $fast] arcs"
-  }
 }
 
 # CONSTRAINTS AS READ
-if {$step ne "model"} {
-  read_sdc constraints/$step.sdc
+if {$step eq "constraints"} {
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  set sdc $views_dir/$top.$step.$process.sdc
+  set sdc $views_dir/$top.$mode.$process.sdc
   write_sdc -no_timestamp $sdc
   set text [read_text $sdc]
   foreach clock {clk hclk} {
-    check [regexp "create_clock -name $clock " $text] "$top.$step.$process.sdc creates $clock"
+    check [regexp "create_clock -name $clock " $text] "$top.$mode.$process.sdc creates $clock"
   }
+
+  # Setup and hold at this corner, with the figures that the read-back
+  # compares
+  set report [open $views_dir/$top.$mode.$process.timing.rpt w]
+  puts $report "$top, $mode mode at $process, parasitics from $top.$process.spef, clocks propagated"
+  puts $report ""
+  foreach {check_type side} {setup max hold min} {
+    sta::redirect_string_begin
+    report_worst_slack -$side -digits 2
+    report_tns -$side -digits 2
+    set text [sta::redirect_string_end]
+    set worst [lindex [regexp -inline {worst slack \S+ (\S+)} $text] 1]
+    set tns [lindex [regexp -inline {tns \S+ (\S+)} $text] 1]
+    set failing [sta::endpoint_violation_count $side]
+    set line [format "%-5s worst slack %s ps, TNS %s ps, failing endpoints %d" $check_type $worst $tns $failing]
+    puts $report $line
+    puts $line
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    >> $views_dir/$top.$mode.$process.timing.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    >> $views_dir/$top.$mode.$process.timing.rpt
 }
 
 exit [expr {$failures > 0}]

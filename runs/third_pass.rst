@@ -304,6 +304,72 @@ What still fails:
   (trial table above); a limit between the two, or a buffer for such a
   part, is the next step.
 
+Hand-off views
+--------------
+
+``make views -o build/flow/final.gds`` wrote run D's views into
+``build/views/etawah_ha/`` from a build folder whose ``flow/`` held links
+to run D's final database, GDS and reports, so no flow stage ran. With
+two sessions of two threads at a time it took 35 minutes, the two SPEF
+extractions (12 minutes, side by side) the longest part. Each view was
+then read back, and all 90 read-back checks passed, among them:
+
+.. code-block:: text
+
+   PASS etawah_ha.gds bounding box (0,0;275.4,183.6) um, die (0,0;275.4,183.6) um from etawah_ha.lef
+   PASS 2746 model pins, 2746 abstract pins
+   PASS 1252 of 1355 inputs have a setup check in the model
+   PASS 1323 of 1389 outputs have a clock-to-output arc in the model
+   PASS SPEF leaves 0 loaded drivers unannotated (392 without a load)
+   PASS func FF read back: hold  worst slack -5.02 ps, TNS -14.62 ps, failing endpoints 9
+   PASS 905798 cells in etawah_ha.pg.v, 0 supply pins off VDD and VSS
+   PASS func clock to output at FF below SS on 1323 of 1323 arcs
+   PASS shift clock to output at FF below SS on 683 of 683 arcs
+
+Setup and hold from the written SPEF, clocks propagated, one corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS / TNS (ps), failing
+     - hold WNS / TNS (ps), failing
+   * - ``func`` at SS
+     - +0.33 / 0, 0
+     - +4.41 / 0, 0
+   * - ``func`` at FF
+     - +280.54 / 0, 0
+     - -5.02 / -14.62, 9
+   * - ``shift`` at SS
+     - +248.85 / 0, 0
+     - +28.06 / 0, 0
+   * - ``shift`` at FF
+     - +703.55 / 0, 0
+     - -0.78 / -0.78, 1
+
+The ``func`` figures equal sign-off's (+0.333 ps, and -5.025 ps on 9
+endpoints). In ``shift`` at FF the one miss is the input
+``mc_wdata_ready`` into ``port_wdata_valid_reg``, with no input delay,
+while sign-off's pending row for ``shift`` hold names the 9 endpoints of
+``func``. We have not found why the two differ.
+
+Static drop at SS on the final database, with the sign-off feed points,
+the specification's 38 mW for the SRAMs and 100.9 mW for the standard
+cells (the timer's power at 10% input activity, with the routed
+parasitics and the clock tree):
+
+.. code-block:: text
+
+   VDD  154 feed points, worst drop 11.04 mV, 1.75 % of 0.63 V, at clkbuf_5_17_0_clk_root_regs/VDD on M1 (192.94, 61.83)
+   VSS  161 feed points, worst drop 11.47 mV, 1.82 % of 0.63 V, at FILLER_217_3562/VSS on M1 (193.48, 59.94)
+
+Both rails stay under 3%. Their worst points lie in the bank row. The
+estimate on the outline's placement read 1.34% and 1.57%. Sign-off's ``ir`` check, which uses the workload's activity, has not read
+run D. ``make views-case`` rejected a constraint file cut off halfway
+(``read_sdc`` stopped on ``set_o``) and a model without
+``fab_req_in_valid``.
+
 Final revision
 --------------
 

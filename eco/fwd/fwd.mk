@@ -71,4 +71,18 @@ fwd-final: fwd-floorplan
 fwd-signoff: fwd-floorplan
 	@$(FWD_MAKE) -o $(FWD_FLOW)/floorplan.odb signoff-level SIGNOFF_CONFIG=signoff/etawah_ha_fwd.toml
 
-.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff
+# HAND-OFF VIEWS
+# The base revision's views target on build/fwd/flow, into the final
+# revision's own folder
+fwd-views: fwd-floorplan
+	+@$(FWD_MAKE) -o $(FWD_FLOW)/floorplan.odb views REVISION=$(basename $(notdir $(FWD_DESIGN)))
+
+# Both revisions one after the other, so that at most two sessions run at
+# once
+all-views:
+	+@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory fwd-views || failed="$$failed $(basename $(notdir $(FWD_DESIGN)))"; \
+	test -z "$$failed" || { echo "views failed:$$failed"; exit 1; }
+
+.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff fwd-views all-views

@@ -22,7 +22,7 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 | utilization, routed | 42 to 56% | 53.4% (run D) | runs/third_pass.rst |
 | SLVT share | at most 25% of cells | 5.4%, routed (run D) | runs/third_pass.rst |
 | detailed route | no violation | 0 after 8 iterations (run D) | runs/third_pass.rst |
-| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run B); 1.34% VDD, 1.57% VSS in the placement estimate | runs/full_pass.rst, runs/outline_placement.rst |
+| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run B); 1.75% VDD, 1.82% VSS on run D's final database at 10% input activity (own analysis, `make views`) | runs/full_pass.rst, runs/third_pass.rst |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um (every run since run B) | runs/outline_placement.rst |
 | request to snoop | at most 4 cycles | 3 | bench run latency |
 | buffer hit to data | at most 7 cycles | 7 | bench run latency |
@@ -46,7 +46,7 @@ Closed:
 - Our own checks, each seen to fail on a bad input, run by `make signoff` on the final database: scan shift through every chain, four-state Icarus run after reset, clock insertion and skew, utilization and SLVT share. All pass on run D.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 - Final revision as patches to a copy of the sources (eco/fwd/), with its bench passing, placed and globally routed in the base floorplan (0 overflow).
-- Hand-off views (`make views`): GDS, LEF abstract, netlists, and at SS and FF the SPEF, a timing model and the constraints; written from run B's final database (runs/full_pass.rst).
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`): GDS, LEF abstract, netlists, SPEF, timing models and constraints of both modes at SS and FF, setup and hold reports and a static drop report, each view read back by the tool that would use it. Run D's views pass all 90 read-back checks (runs/third_pass.rst); the final revision's have not been written, since it has no final database yet.
 
 Open (each with its figure in signoff/pending):
 - A complete sign-off run on run D: the layout, function and structure checks have not read it.
@@ -65,7 +65,7 @@ The build needs Yosys (with read_slang), OpenROAD, Verilator, KLayout's Python m
 
     make ci
 
-runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: run D's stages took about five hours to GDS on a shared machine (detailed routing 110 minutes), and a sign-off run takes about three. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the hand-off views of the final database to build/flow/views/ (or `VIEWS_DIR`) and checks each of them: the GDS, the LEF abstract, netlists with and without supplies, and at SS and FF the SPEF, a Liberty timing model and the constraints of both modes as read.
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: run D's stages took about five hours to GDS on a shared machine (detailed routing 110 minutes), and a sign-off run takes about three. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the base revision's hand-off views from its final database to build/views/etawah_ha/ and reads each of them back, `make fwd-views` does the same for the final revision in build/views/etawah_ha_fwd/, and `make all-views` runs both in turn (doc/integration.rst, Hand-off views). On run D's database the base revision's views took 35 minutes with two sessions of two threads (`THREADS=2`). `make views-case` shows the read-back failing on a cut constraint file and a model with a pin missing.
 
 ## Repository
 
