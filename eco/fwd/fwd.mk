@@ -118,4 +118,18 @@ compare-revisions-case:
 	done; \
 	exit $$status
 
-.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff compare-revisions compare-revisions-case
+# HAND-OFF VIEWS
+# The base revision's views target on build/fwd/flow, into the final
+# revision's own folder
+fwd-views: fwd-floorplan
+	+@$(FWD_MAKE) -o $(FWD_FLOW)/floorplan.odb views REVISION=$(basename $(notdir $(FWD_DESIGN)))
+
+# Both revisions one after the other, so that at most two sessions run at
+# once
+all-views:
+	+@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory fwd-views || failed="$$failed $(basename $(notdir $(FWD_DESIGN)))"; \
+	test -z "$$failed" || { echo "views failed:$$failed"; exit 1; }
+
+.PHONY: fwd-sources fwd-sim fwd-synth fwd-floorplan fwd-place fwd-final fwd-signoff fwd-views all-views compare-revisions compare-revisions-case
