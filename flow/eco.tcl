@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint route
+load_checkpoint $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_parasitics
@@ -279,7 +279,7 @@ if {!$eco_in_place} {
 # no router attached, and that copy is written.
 if {$eco_in_place} {
   set routed [odb::dbDatabase_create]
-  odb::read_db $routed $flow_dir/route.odb
+  odb::read_db $routed $flow_dir/$::env(ECO_INPUT).odb
   set routed_block [[$routed getChip] getBlock]
   foreach inst [$block getInsts] {
     set original [dict get $masters [$inst getName]]

@@ -23,7 +23,7 @@ set rerouted 0
 set drc $report_dir/eco_drc.rpt
 if {$unrouted == 0} {
   puts "eco: every net keeps its wires, no routing"
-  set drc $report_dir/route_drc.rpt
+  set drc $report_dir/$::env(ECO_INPUT)_drc.rpt
 } else {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue

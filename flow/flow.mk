@@ -65,8 +65,17 @@ $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
 $(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl,)
 
-$(FLOW)/eco.stamp: $(FLOW)/route.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl,)
+$(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/patch.tcl scripts/spef_drop_nets.py,)
+
+$(FLOW)/patch_route.stamp: $(FLOW)/patch_placed.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/patch_route.tcl,)
+
+# PATCH=1 puts the patch stage between detailed routing and the ECO.
+PATCH ?= 0
+export ECO_INPUT := $(if $(filter 1,$(PATCH)),patch,route)
+$(FLOW)/eco.stamp: $(FLOW)/$(ECO_INPUT).odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl,$(ECO_INPUT))
 
 $(FLOW)/eco_route.stamp: $(FLOW)/eco_placed.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco_route.tcl,)
@@ -121,8 +130,20 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	  || { grep -E "ERROR|Error" $(FLOW)/route.log | tail -5; exit 1; }
 	@cat $(FLOW)/reports/route_summary.rpt
 
-# Repair on the routed database's extracted parasitics, then an
-# incremental route of what changed, in a session of its own
+# New cells on the routed database (clock gate copies, slew and hold
+# repair), then a detailed route of the nets without wires
+$(FLOW)/patch_placed.odb: $(FLOW)/patch.stamp
+	$(call openroad_step,patch,flow/patch.tcl)
+	@cat $(FLOW)/reports/patch_repair.rpt
+
+$(FLOW)/patch.odb: $(FLOW)/patch_route.stamp
+	@echo "openroad flow/patch_route.tcl > $(FLOW)/patch_route.log ($(ROUTE_THREADS) threads)"
+	@THREADS=$(ROUTE_THREADS) PATCH_LOG=$(FLOW)/patch_route.log flock $(ROUTE_LOCK) env $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/patch_route.tcl > $(FLOW)/patch_route.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLOW)/patch_route.log | tail -5; exit 1; }
+	@cat $(FLOW)/reports/patch_summary.rpt
+
+# Threshold swaps in place on the routed (or patched) database's
+# extracted parasitics
 $(FLOW)/eco_placed.odb: $(FLOW)/eco.stamp
 	$(call openroad_step,eco,flow/eco.tcl)
 	@cat $(FLOW)/reports/eco_repair.rpt
@@ -263,6 +284,7 @@ scan: $(FLOW)/scan.odb
 cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+patch: $(FLOW)/patch.odb
 eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.gds
 feed-points: $(SOURCES_FILE)
@@ -451,4 +473,4 @@ FORCE:
 
 .PHONY: synth floorplan global-place place scan feed-points ir-estimate ci-flow ci-flow-case check-floorplan check-floorplan-case place-picture final-picture FORCE
 .PHONY: scan-shift scan-shift-case four-state four-state-case
-.PHONY: cts global-route route eco final views views-sessions views-case clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
+.PHONY: cts global-route route patch eco final views views-sessions views-case clock-tree-report clock-tree-report-case utilization utilization-case slvt-share slvt-share-case signoff
