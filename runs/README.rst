@@ -282,7 +282,7 @@ give.
      - 0
      - --
      - --
-   * - `revision_compare <revision_compare.rst>`_, run D's final database against the final revision's grt.odb
+   * - `revision_compare <revision_compare.rst>`_, run D's final databases of both revisions
      - macros and power grid compared
      - --
      - --

@@ -26,29 +26,20 @@ once both revisions are built, and fails when it fails.
 What ran
 --------
 
-The final revision's detailed route was still running, so it has no final
-database yet. We compared the base revision's final database with the
-final revision's global-routed database instead. Both are run D's:
+Both final databases are run D's: the base revision's ``flow/final.odb``
+(routed, in-place ECO, fill) and the final revision's
+``fwd/flow/final.odb``, built on run D's floorplan to the same stage.
+The run was::
 
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - database
-   * - base
-     - run D's ``flow/final.odb`` (routed, ECO, fill)
-   * - final revision
-     - ``fwd/flow/grt.odb`` of the final revision on run D's floorplan
-       (global route, no fill)
-
-They were linked into our own build folder as ``build/flow/final.odb`` and
-``build/fwd/flow/grt.odb``, and the run was::
-
-   make compare-revisions THREADS=2 REVISION_FINAL=build/fwd/flow/grt.odb
+   make compare-revisions THREADS=2 REVISION_BASE=.../flow/final.odb REVISION_FINAL=.../fwd/flow/final.odb
 
 It took about 20 s and ended with::
 
    PASS 11 macros and 40 supply groups identical
+
+An earlier run against the final revision's global-routed database
+(``fwd/flow/grt.odb``), made before its detailed route had finished, gave
+the same result and the same counts.
 
 Every macro is FIRM at the same place and orientation in both. The banks
 sit in one row at y = 41.040 um, and the payload SRAMs at y = 163.632 um:
@@ -152,11 +143,8 @@ From the report of ``strap_moved``:
 Not yet checked
 ---------------
 
-- The comparison has not read the final revision's final database. Until
-  ``build/fwd/flow/final.odb`` exists, ``make compare-revisions`` without
-  ``REVISION_FINAL`` fails with ``FAIL cannot read``, as it must. It has to
-  pass on that database, in ``make signoff``, before the exit criterion on
-  macros is met.
+- The comparison has not run inside ``make signoff`` from a clean
+  checkout. It read run D's two final databases, linked in by hand.
 - The failures for no macros and for no supply wires have no bad input of
   their own.
 - Only special wires are compared. Supply pins belong to sign-off's frozen
