@@ -196,6 +196,34 @@ chain lengths come from scan insertion and are kept in the run records.
 The chip's test controller must hold ``test_mode`` and ``test_se`` at 0 in
 functional use.
 
+Resets alone and together
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core (``clk``)
+     - AHB side (``hclk``)
+   * - ``rst_n`` alone
+     - every transaction in flight is dropped, the victim buffer is
+       invalid afterwards and its dirty lines are lost, credits return
+       after release
+     - runs on; an access that meets the core reset ends with ERROR and
+       is not performed
+   * - ``hresetn`` alone
+     - runs on, and the registers in ``clk`` keep their values
+     - an access in flight is abandoned; a write that the core had
+       already sampled takes effect
+   * - both
+     - as for ``rst_n`` alone
+     - as for ``hresetn`` alone; the first access after both releases
+       completes once the core is out of reset
+
+The two resets may be asserted and released in any order and at any
+time relative to each other, because each domain learns of the other's
+reset through a synchronizer.
+
 What the block needs from the chip
 ----------------------------------
 
@@ -208,6 +236,53 @@ What the block needs from the chip
 * Neighbours that meet the port budgets above and place their pins in the
   block's order.
 * No signal routing over the block below M9.
+
+Figures by revision
+-------------------
+
+Both revisions have the same ports, pin shapes, pin order, outline,
+macro placement and power grid, so the chip can take either one without
+a change. Sign-off's frozen check of ``etawah_ha_fwd`` passes against the
+base revision's floorplan, and our comparison of the two final databases
+finds the eleven SRAMs and every supply wire and via identical. The
+figures below are from run D of both revisions, read on their final
+databases with our own extraction unless marked sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``etawah_ha``
+     - ``etawah_ha_fwd``
+   * - ``clk`` insertion delay at SS / FF
+     - 337.3 / 251.2 ps
+     - 319.2 / 242.6 ps
+   * - ``clk`` skew at SS / FF
+     - 74.0 / 64.6 ps
+     - 62.4 / 61.4 ps
+   * - setup at SS, ``func`` (sign-off)
+     - +0.333 ps
+     - met
+   * - hold at FF, both modes (sign-off)
+     - -5.0 ps on 9 internal endpoints
+     - met
+   * - scan chains in ``clk`` / ``hclk``
+     - 16 of 1,565 to 1,566 flops / 1 of 75
+     - 16 of 1,558 to 1,559 flops / 1 of 75
+   * - static drop at SS, VDD / VSS
+     - 1.75% / 1.82% (estimate at 10% activity)
+     - not read
+   * - crossing writeback's data to the requester
+     - 17 cycles
+     - 6 cycles
+
+The insertion delays are the latest register clock pin's arrival from the
+``clk`` port, which the mesh stop and the memory controller must balance
+against. Every port path meets its budget in sign-off's ``slack`` check on
+both revisions. In the base revision's hand-off timing report at FF in
+``shift``, one input path (``mc_wdata_ready`` into ``port_wdata_valid_reg``)
+misses hold by 0.78 ps where sign-off reads it as met; the difference is
+not explained yet.
 
 Hand-off views
 --------------

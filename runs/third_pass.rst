@@ -304,6 +304,23 @@ What still fails:
   (trial table above); a limit between the two, or a buffer for such a
   part, is the next step.
 
+A complete sign-off run on the final database was started later and
+stopped after 70 minutes, to free memory for the patch stage
+(``patch_stage.rst``). The checks that had ended by then all passed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 121 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 843 s
+   PASS  crossings    7 of 7 items passed, 982 s
+   PASS  placement    4 of 4 items passed, 1021 s
+   PASS  lvs          7 of 7 items passed, 1387 s
+   PASS  grid         7 of 7 items passed, 2526 s
+   PASS  bench        16 of 16 items passed, 2656 s
+   PASS  coverage     3 of 3 items passed, 3137 s
+
 Hand-off views
 --------------
 
