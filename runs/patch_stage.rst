@@ -121,3 +121,29 @@ Two faults came out of it:
 
 Scan shift passed on the patched netlist (17 chains), as did
 utilization (53.5%) and SLVT share (5.4%).
+
+Round 1 on the final revision
+-----------------------------
+
+The same first version ran on the final revision's routed database. Its
+repair went as planned: 30 gate copies, slew misses on the routed SPEF
+from 50 pins to none on the estimate, and hold at FF at +10 ps. Its
+detailed route, started in a session of its own on the written database,
+did not behave like the base revision's. The router counted 2,219,297
+violations at 30% of its first pass, against 3,808 at the end of the
+base revision's, and its memory grew until we stopped it to keep the
+machine alive. We did not find the cause before the database was lost
+with the machine. The first things to compare are the number of nets
+without wires and without guides in the two written databases, since a
+kept net without a guide is routed from nothing.
+
+Round 2 on run D
+----------------
+
+The second version (commit b5a85a4) ran on run D's routed database. Its
+repair made 3 buffers on the routed slew misses (``net10537``,
+``net11037`` and ``net14985``), 13 gate copies, each beside its gate on
+the gate's leaf, and 8 buffers in design repair. The machine was
+replaced before its detailed route had ended, so the
+route, the ECO and the checks after it have not run. Run E repeats it
+once its base revision is routed.

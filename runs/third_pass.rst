@@ -408,20 +408,75 @@ base flow's stages), with 4 threads up to global routing:
    * - global route
      - 0 overflow, -49.6 ps setup (TNS -420.7 ps), +10.0 ps hold
 
-Its detailed route (8 threads, a lock of its own so that the base
-revision's ECO was not held up) started after run D's final database
-was written, and had not ended when this record was written. No ECO,
-own check or sign-off run has read the final revision's layout.
+Its detailed route ran at 12 threads under the base revision's route
+lock, after run D's final database was written. It ended with no
+violation in 93 minutes, at a peak of 24.2 GB. The in-place ECO then made
+54 threshold swaps, which took setup at SS from -50.6 ps to 0.0 ps on our
+own extraction, with hold at FF of +0.5 ps in ``func`` and +3.6 ps in
+``shift``. No cell was added and no net lost its wires.
+
+Our own checks on its final database (``CLOCK_STAGE=final``, SPEF read
+back) all passed:
+
+.. code-block:: text
+
+   clk at SS on final: insertion delay 319.2 ps, skew 62.4 ps
+   clk at FF on final: insertion delay 242.6 ps, skew 61.4 ps
+   PASS utilization 53.1 % within 42 to 56 %
+   PASS SLVT 5.8 % of cells, at most 25 %
+   SCAN SHIFT PASS: 17 chains (16 of 1,558 to 1,559 flops, one of 75)
+
+The four-state run is the RTL's and was not repeated for this revision's
+netlist.
+
+A complete sign-off run (``signoff run signoff/etawah_ha_fwd.toml``, no
+``--record``) read the final database. It was stopped by a restart of
+the machine before seven of its checks had ended: ``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``routing``, ``ir`` and
+``goals``. Of the rest, 19 checks passed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, frozen (4 of 4), crossings, equiv,
+         coverage, lvs, bench, grid, placement, macros, gatesim, power,
+         parasitics, corners, slack (39 of 39), mutants
+
+Setup and hold meet sign-off in both modes at every corner, and the
+frozen outline, pins and pin order hold. Three checks failed:
+
+* ``electrical``: slew on 50 pins at SS, worst ``place14681/A`` at
+  0.357 ns against 0.32. As in the base revision, the nets are long
+  placement buffers' outputs that the in-place ECO cannot mend.
+* ``drc``: the corner spacing rule of the first via layer (V1.S.2),
+  with markers in 107 of the 532 windows that the check reads. A stock
+  block has no error of this class, so it counts. The base revision's
+  GDS has not been read by ``drc``, so we do not know whether it has
+  the same markers; the cause has not been found.
+* ``rtl``: 197 registers differ between the netlist and the RTL, the
+  victim buffer tags' ``g_set[*].dirty_q`` and ``valid_q`` among them,
+  with 54 inputs of the check bank's address, the output
+  ``ahb_hrdata[30]``, and RTL registers such as ``flag_set_q`` without a
+  partner. The final revision's patch does not touch the tag unit, and
+  ``gatesim`` passes on the same netlist, so we take it for a pairing
+  fault like the base revision's way array before commit 4059fd3, not a
+  fault of function. It has not been diagnosed yet.
+
+Its hand-off views were being written when the machine was restarted,
+and none was read back. The report files of that sign-off run were lost
+with the build folder, so only the lines quoted here remain.
 
 Not done or not checked
 -----------------------
 
-* No complete sign-off run of run D: ``lock``, ``design``, ``bench``,
-  ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``,
-  ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``,
-  ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``lvs``, ``sdc``,
-  ``constrained``, ``exceptions`` and ``goals`` have not read it. The
+* No complete sign-off run of run D's base revision. The stopped run
+  and the partial runs above read every check but ``lock``, ``mutants``,
+  ``gatesim``, ``macros``, ``routing``, ``antenna``, ``power``, ``ir``,
+  ``drc``, ``sdc``, ``constrained``, ``exceptions`` and ``goals``. The
   function checks pass in CI on the same RTL and bench.
+* The build machine was replaced after run D, and its build folder,
+  databases and report files went with it. The figures here are those
+  written down while it stood. Run E rebuilds both revisions from a clean
+  checkout of the same flow.
 * ``clocks`` read the routed database, not the final one. The ECO swaps
   no clock cell, but fill and the swapped cells' pin capacitances were
   not in that run.
