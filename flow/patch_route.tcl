@@ -5,10 +5,23 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$signal_top_layer -clock M5-M6
 
 # DETAILED ROUTE
-# Nets without wires are routed around the kept ones. The router can stop
-# on a pin without an access point (DRT-1231) on a net that the patch did
-# not touch. That net then loses its wires too and the route starts again;
-# the pins are read from this session's log.
+# Started on a written database, the router assigns tracks to every net
+# that has a guide and lays them over the kept wires: on run E's patch the
+# first pass counted 5,937,800 violations and 12,577 nets ended broken.
+# Every signal net therefore loses its wires and is routed again from its
+# guides, the kept nets' from the global route and the changed nets' from
+# the patch's incremental one. The router can stop on a pin without an
+# access point (DRT-1231); that net's wires are then taken off again and
+# the route restarts, the pins read from this session's log.
+
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "patch: wires taken off $cleared nets"
 
 proc destroy_pin_nets {pins} {
   set count 0
