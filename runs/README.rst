@@ -290,3 +290,27 @@ give.
      - --
      - --
      - 11 macros, 40 supply groups identical
+   * - `patch_stage <patch_stage.rst>`_, run E, commit 0a22b3c, clean checkout
+     - global route, setup and hold repaired (same as run D)
+     - -72.4
+     - -261
+     - +3.0
+     - 0
+     - --
+     - --
+   * - `patch_stage <patch_stage.rst>`_, run E, commit 0a22b3c
+     - detailed route, own extraction
+     - -36.4
+     - -614
+     - -4.5
+     - 0
+     - 0
+     - --
+   * - `patch_stage <patch_stage.rst>`_, run E, commit fb91e7c
+     - patch, full detailed route, ECO in place, own extraction
+     - -7.3
+     - -7
+     - -47.1
+     - 0
+     - 0
+     - 53.5%

@@ -16,7 +16,8 @@ ECO:
   guides from the incremental global route. It writes
   ``patch_placed.odb``.
 - ``flow/patch_route.tcl`` runs the detailed router in a session of its
-  own on that database, and writes ``patch.odb``.
+  own on that database, and writes ``patch.odb``. It now routes every
+  signal net again from its guides (Round 2 on run E, below).
 - ``flow/eco.tcl`` then makes its threshold swaps on ``patch.odb``.
 
 The stage runs only with ``PATCH=1`` on make's command line. Without it
@@ -59,7 +60,8 @@ attempt routed. ``patch_route.tcl`` now does this by itself. It reads the
 pins of a DRT-1231 stop from its own log, takes the wires off their nets
 and routes again, up to four times. On run D the attempts ran in two
 sessions by hand, so the retry within one session has not yet been seen
-to work.
+to work. Routing only the changed nets did not hold up in later rounds,
+and the patch route now routes every net (Round 2 on run E).
 
 Round 1 on run D
 ----------------
@@ -144,6 +146,99 @@ The second version (commit b5a85a4) ran on run D's routed database. Its
 repair made 3 buffers on the routed slew misses (``net10537``,
 ``net11037`` and ``net14985``), 13 gate copies, each beside its gate on
 the gate's leaf, and 8 buffers in design repair. The machine was
-replaced before its detailed route had ended, so the
-route, the ECO and the checks after it have not run. Run E repeats it
-once its base revision is routed.
+replaced before its detailed route had ended, so the route, the ECO and
+the checks after it have not run.
+
+Round 2 on run E
+----------------
+
+Run E rebuilt the base revision from a clean checkout with ``PATCH=1``.
+Its stages matched run D's figures through global routing, and its
+detailed route (52 minutes at 12 threads, on a machine with nothing else
+routing) ended with no violation. The patch stage's repair on run E's
+routed SPEF:
+
+.. code-block:: text
+
+   long-net buffers              4
+   gate copies                   15
+   cells new                     368
+   nets changed                  771
+                                    routed    patched
+   slew violations, SS                  58          1
+   worst gate clock slew, SS         116.3       54.6
+   func setup WNS, SS                -36.4      -51.0
+   func hold WNS, FF                  -4.5       10.0
+   shift hold WNS, FF                  0.4       10.2
+
+The patched figures are estimates: the changed nets are timed from
+placement. The detailed route of the changed nets then failed the same
+way as the final revision's round 1:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 561299 vertical wires in 10 frboxes and 439666 horizontal wires in 7 frboxes.
+       Completing 100% with 5937800 violations.
+   Error: checkConnectivity break, net _057850_
+
+Track assignment had laid wires for every net that has a guide, about a
+million of them, over the wires that the kept nets still had, and 12,577
+nets ended broken. Started on a written database, the router does not
+route only the nets without wires. We do not know why run D's round 1,
+also routed in a session of its own, counted only 3,808 violations.
+
+The patch route now takes the wires off every signal net and routes the
+whole design again from its guides: the kept nets' from the global route
+stage, the changed nets' from the patch's incremental global route. This
+is the cure that the sign-off command's notes on closing give for an ECO
+on a routed block, at the cost of a full detailed route (52 minutes on
+run E).
+
+The full route of the patched database took 52 minutes at 12 threads
+(42,151 violations in the first pass, none after the last), and the ECO
+made 56 threshold swaps on its extraction. Against run E's own route
+without the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (own extraction)
+     - run E routed
+     - patched, routed, after ECO
+   * - setup WNS at SS, ``func``
+     - -36.4 ps
+     - -7.3 ps (one endpoint, a gate copy's ``ENA``)
+   * - hold WNS at FF, ``func`` / ``shift``
+     - -4.5 / +0.4 ps
+     - -47.1 / +8.7 ps
+   * - slew violations at SS
+     - 58 pins
+     - 5 pins (3 on one split gate's enable net)
+   * - insertion delay / skew at SS
+     - --
+     - 392.4 / 128.2 ps (fails)
+   * - insertion delay / skew at FF
+     - --
+     - 301.4 / 114.0 ps (skew fails)
+
+The long-net buffers mended the signal slew, but the gate copies made the
+clock tree worse again. The worst hold path runs into a register below
+the copy of ``g_set[50].g_tag[2]``:
+
+.. code-block:: text
+
+     5   62.1   18.7   27.3  217.3 ^ clkbuf_leaf_209_clk_root/Y (BUFx16f_ASAP7_75t_SL)
+     4   25.2   14.4   75.5  292.8 ^ u_vb_tags.g_set[50].g_tag[2].u_tag_gate.u_icg_patch/GCLK (ICGx8DC_ASAP7_75t_SL)
+                99.6   32.8  325.6 ^ u_vb_tags.g_set[50].g_tag[2].tag_q[21]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                             -47.1   slack (VIOLATED)
+
+The copy's registers get their clock 75.5 ps after the leaf buffer and
+with 99.6 ps of slew at FF, where a register below an uncopied gate gets
+it after 12 ps. The patch's estimate had given these nets 54.6 ps of
+slew at SS. Standing beside its gate did not keep the copy's own net
+short, since its registers lie as far from the gate as before, and the
+estimate does not foresee the routed clock net. A third round on the
+routed database would need the copies' nets timed as routed before the
+hold repair, so we leave gate copies to the tree stage, where the
+builder balances them. Run E's patched database is not used for the
+figures of the base revision, and ``PATCH`` stays off by default.

@@ -459,7 +459,16 @@ frozen outline, pins and pin order hold. Three checks failed:
   partner. The final revision's patch does not touch the tag unit, and
   ``gatesim`` passes on the same netlist, so we take it for a pairing
   fault like the base revision's way array before commit 4059fd3, not a
-  fault of function. It has not been diagnosed yet.
+  fault of function. A later rebuild of the final revision to the same
+  figures passed ``rtl`` (``-D stage=X --only rtl``) on its netlists
+  after synthesis, scan, the tree and global routing. Checked against the
+  base revision's RTL, its synthesized netlist fails with the same items
+  (``ahb_hrdata[30]``, ``flag_set_q``, the tags' ``valid_q`` and
+  ``dirty_q``, the check bank's address), which come from registers that
+  synthesis merges (``hrdata_q[30]`` with bit 26, ``flag_set_q`` and
+  ``p1_set_q`` into ``drain_event_set_q[0]``). The failed run may have
+  read a stale copy of the final revision's sources; this has not been
+  shown on a final netlist.
 
 Its hand-off views were being written when the machine was restarted,
 and none was read back. The report files of that sign-off run were lost

@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run D.
 
-**Status: not signed off.** Both revisions were routed in run D (runs/third_pass.rst) with no router violation and streamed to GDS in the frozen outline (275.40 x 183.60 um). No `signoff` run has given SIGNOFF PASS on either revision, and release 1.0 has not been made. The base revision misses hold at FF by 5.0 ps on 9 endpoints, slew on 47 pins and clock-pin slew at TT on 8 pins. The final revision meets setup and hold in sign-off's `slack` check and its frozen outline and pins, and fails slew on 50 pins, a via spacing rule in `drc`, and the `rtl` check's register pairing. Run D's build folder was lost when the build machine was replaced, so run E rebuilds both revisions from a clean checkout; the figures below are run D's until run E replaces them.
+**Status: not signed off.** Both revisions were routed in run D (runs/third_pass.rst) with no router violation and streamed to GDS in the frozen outline (275.40 x 183.60 um). No `signoff` run has given SIGNOFF PASS on either revision, and release 1.0 has not been made. The base revision misses hold at FF by 5.0 ps on 9 endpoints, slew on 47 pins and clock-pin slew at TT on 8 pins. The final revision meets setup and hold in sign-off's `slack` check and its frozen outline and pins, and fails slew on 50 pins, a via spacing rule in `drc`, and the `rtl` check's register pairing. Run D's build folder was lost when the build machine was replaced. Run E rebuilt both revisions from a clean checkout of commit 0a22b3c and matched run D's figures through global routing; it was used to try the patch stage's second round on the base revision, which mended the signal slew but broke the clock tree (runs/patch_stage.rst). No sign-off run has read run E, so the figures below are run D's.
 
 ## Targets
 
@@ -57,9 +57,9 @@ Closed:
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run, since neither revision passes; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
 - A complete sign-off run on the base revision. Run D's base revision was read by `rtl`, `slack`, `electrical`, `parasitics`, `corners` and `clocks`, and by the ten checks that ended in a run stopped at 70 minutes (all passed); `lock`, `mutants`, `gatesim`, `macros`, `routing`, `antenna`, `power`, `ir`, `drc`, `sdc`, `constrained`, `exceptions` and `goals` have not read it. On the final revision `clocks`, `exceptions`, `constrained`, `sdc`, `routing`, `ir` and `goals` had not ended when its run stopped.
-- Base revision: hold at FF (-5.0 ps on 9 endpoints, from the memory port's pin registers into the read queue), slew on 47 pins of four nets, and clock-pin slew at TT on 8 pins under one uncopied tag-set gate. The patch stage (`PATCH=1`, runs/patch_stage.rst) adds cells on the routed database and routes only the changed nets; its first version made hold and skew worse, and its second had not been routed when run D's database was lost.
-- Final revision: slew on 50 pins; `drc` markers of the first via layer's corner spacing rule (V1.S.2), cause not found, and not known for the base revision; the `rtl` check's pairing of 197 registers, under diagnosis.
-- `make signoff` end to end: not timed. Run D's stages took about five hours to GDS for the base revision, the final revision's route waits for the base revision's, and a sign-off run takes about three hours.
+- Base revision: hold at FF (-5.0 ps on 9 endpoints, from the memory port's pin registers into the read queue), slew on 47 pins of four nets, and clock-pin slew at TT on 8 pins under one uncopied tag-set gate. Three attempts are recorded: a hold step in the in-place ECO (runs/third_pass.rst) and two rounds of the patch stage (`PATCH=1`, runs/patch_stage.rst), which adds cells on the routed database. Both rounds broke hold and skew through the gate copies' routed clock nets (run E: -47.1 ps of hold, 128.2 ps of skew at SS), though the second took the slew misses from 58 pins to 5. Routing only the changed nets failed on a written database (5,937,800 violations), so the patch stage now routes the whole design again. The next attempt belongs in the tree stage: a copy or a leaf buffer for small spread gates, and buffers on the long placement nets before routing.
+- Final revision: slew on 50 pins; `drc` markers of the first via layer's corner spacing rule (V1.S.2), cause not found, and not known for the base revision; the `rtl` check's failure on run D's final netlist. The final revision's netlists, rebuilt to run D's figures, pass `rtl` after synthesis, scan, the tree and global routing, and the failing items are those that the check gives for this netlist against the base revision's RTL, so the failed run may have read a stale copy of the sources; this has not been confirmed on a final netlist.
+- `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, the base revision reached global routing in 69 minutes, its detailed route took 55 minutes at 12 threads and the ECO and GDS about 20 more; the final revision's stages took the same, its route (51 minutes) after the base revision's. Both GDS files would then stand about 3 h 15 min after the start, and with both sign-off runs of about three hours side by side the whole run should take about 6 h 15 min, which has not been measured.
 - Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
 
 ## Tools
@@ -70,7 +70,7 @@ The build needs Yosys (with read_slang), OpenROAD, Verilator, KLayout's Python m
 
     make ci
 
-runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each, then compares the two final databases' macros and power grid; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: run D's stages took about five hours to GDS on a shared machine (detailed routing 110 minutes), and a sign-off run takes about three. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the base revision's hand-off views from its final database to build/views/etawah_ha/ and reads each of them back, `make fwd-views` does the same for the final revision in build/views/etawah_ha_fwd/, and `make all-views` runs both in turn (doc/integration.rst, Hand-off views). On run D's database the base revision's views took 35 minutes with two sessions of two threads (`THREADS=2`). `make views-case` shows the read-back failing on a cut constraint file and a model with a pin missing.
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each, then compares the two final databases' macros and power grid; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: in run E each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a sign-off run takes about three hours. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the base revision's hand-off views from its final database to build/views/etawah_ha/ and reads each of them back, `make fwd-views` does the same for the final revision in build/views/etawah_ha_fwd/, and `make all-views` runs both in turn (doc/integration.rst, Hand-off views). On run D's database the base revision's views took 35 minutes with two sessions of two threads (`THREADS=2`). `make views-case` shows the read-back failing on a cut constraint file and a model with a pin missing.
 
 ## Repository
 
