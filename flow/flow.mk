@@ -94,8 +94,14 @@ $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl > /dev/null
 	@cat $(FLOW)/reports/synth_cells.rpt
 
+# The final revision's floorplan is the base revision's database
+# (eco/fwd/fwd.mk). Its builds set FLOORPLAN_GIVEN, which reaches every
+# nested make, where -o does not: an own check run from fwd-signoff once
+# rebuilt the floorplan and started the whole layout again.
+ifneq ($(FLOORPLAN_GIVEN),1)
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
 	$(call openroad_step,floorplan,flow/floorplan.tcl)
+endif
 
 $(FLOW)/global_place.odb: $(FLOW)/global_place.stamp
 	$(call openroad_step,global_place,flow/global_place.tcl)

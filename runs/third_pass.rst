@@ -467,8 +467,26 @@ frozen outline, pins and pin order hold. Three checks failed:
   ``dirty_q``, the check bank's address), which come from registers that
   synthesis merges (``hrdata_q[30]`` with bit 26, ``flag_set_q`` and
   ``p1_set_q`` into ``drain_event_set_q[0]``). The failed run may have
-  read a stale copy of the final revision's sources; this has not been
-  shown on a final netlist.
+  read a stale copy of the final revision's sources. On run E's routed
+  database of the final revision (``-D stage=route --only rtl``) the
+  check passed every item, and its only failure was the pending row that
+  had nothing left under it, so the row was taken out. The in-place ECO
+  changes thresholds only; ``rtl`` on run E's final netlist had not ended
+  when this was written.
+
+Run E rebuilt the final revision from a clean checkout. Its stages
+matched run D's through global routing; its detailed route took 51
+minutes at 12 threads with no violation, and the ECO's 45 swaps took
+setup from -61.3 ps to +0.6 ps on our own extraction, with hold at FF of
+-0.3 ps in ``func`` and +3.5 ps in ``shift``. The clock tree report
+passed (318.0 ps and 61.2 ps at SS, 242.4 ps and 61.5 ps at FF), and the
+sign-off run on its final database had passed ``lock``, ``size``,
+``structure``, ``design``, ``frozen`` and ``equiv`` when this was
+written. The other own checks did not run: the first of them, started by
+``make fwd-signoff``, rebuilt the final revision's floorplan with the base
+flow's rule, since make does not pass ``-o`` to nested makes, and was
+stopped. ``FLOORPLAN_GIVEN`` now keeps that rule out of every build of
+the final revision.
 
 Its hand-off views were being written when the machine was restarted,
 and none was read back. The report files of that sign-off run were lost

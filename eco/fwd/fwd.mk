@@ -10,7 +10,7 @@ FWD_START ?= build/flow/floorplan.odb
 # Empty takes the working tree; a commit (FWD_BASE_REV=HEAD) takes that commit's files
 FWD_BASE_REV ?=
 
-FWD_MAKE := $(MAKE) --no-print-directory BUILD=$(FWD_BUILD) DESIGN_JSON=$(FWD_DESIGN)
+FWD_MAKE := $(MAKE) --no-print-directory BUILD=$(FWD_BUILD) DESIGN_JSON=$(FWD_DESIGN) FLOORPLAN_GIVEN=1
 
 # SOURCES
 # The copy is patched in a staging folder and synchronised into src by

@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run D.
 
-**Status: not signed off.** Both revisions were routed in run D (runs/third_pass.rst) with no router violation and streamed to GDS in the frozen outline (275.40 x 183.60 um). No `signoff` run has given SIGNOFF PASS on either revision, and release 1.0 has not been made. The base revision misses hold at FF by 5.0 ps on 9 endpoints, slew on 47 pins and clock-pin slew at TT on 8 pins. The final revision meets setup and hold in sign-off's `slack` check and its frozen outline and pins, and fails slew on 50 pins, a via spacing rule in `drc`, and the `rtl` check's register pairing. Run D's build folder was lost when the build machine was replaced. Run E rebuilt both revisions from a clean checkout of commit 0a22b3c and matched run D's figures through global routing; it was used to try the patch stage's second round on the base revision, which mended the signal slew but broke the clock tree (runs/patch_stage.rst). No sign-off run has read run E, so the figures below are run D's.
+**Status: not signed off.** Both revisions were routed in run D (runs/third_pass.rst) with no router violation and streamed to GDS in the frozen outline (275.40 x 183.60 um). No `signoff` run has given SIGNOFF PASS on either revision, and release 1.0 has not been made. The base revision misses hold at FF by 5.0 ps on 9 endpoints, slew on 47 pins and clock-pin slew at TT on 8 pins. The final revision meets setup and hold in sign-off's `slack` check and its frozen outline and pins, and fails slew on 50 pins, a via spacing rule in `drc`, and in run D the `rtl` check's register pairing, which run E's routed netlist passes. Run D's build folder was lost when the build machine was replaced. Run E rebuilt both revisions from a clean checkout of commit 0a22b3c and matched run D's figures through global routing; it was used to try the patch stage's second round on the base revision, which mended the signal slew but broke the clock tree (runs/patch_stage.rst). Run E's final revision routed with no violation and met setup on our own extraction after the ECO (+0.6 ps), with -0.3 ps of hold at FF, and its sign-off run had passed `lock`, `size`, `structure`, `design`, `frozen` and `equiv`, with `rtl` passing on its routed netlist, when this was written. The figures below are run D's.
 
 ## Targets
 
@@ -58,7 +58,7 @@ Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run, since neither revision passes; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
 - A complete sign-off run on the base revision. Run D's base revision was read by `rtl`, `slack`, `electrical`, `parasitics`, `corners` and `clocks`, and by the ten checks that ended in a run stopped at 70 minutes (all passed); `lock`, `mutants`, `gatesim`, `macros`, `routing`, `antenna`, `power`, `ir`, `drc`, `sdc`, `constrained`, `exceptions` and `goals` have not read it. On the final revision `clocks`, `exceptions`, `constrained`, `sdc`, `routing`, `ir` and `goals` had not ended when its run stopped.
 - Base revision: hold at FF (-5.0 ps on 9 endpoints, from the memory port's pin registers into the read queue), slew on 47 pins of four nets, and clock-pin slew at TT on 8 pins under one uncopied tag-set gate. Three attempts are recorded: a hold step in the in-place ECO (runs/third_pass.rst) and two rounds of the patch stage (`PATCH=1`, runs/patch_stage.rst), which adds cells on the routed database. Both rounds broke hold and skew through the gate copies' routed clock nets (run E: -47.1 ps of hold, 128.2 ps of skew at SS), though the second took the slew misses from 58 pins to 5. Routing only the changed nets failed on a written database (5,937,800 violations), so the patch stage now routes the whole design again. The next attempt belongs in the tree stage: a copy or a leaf buffer for small spread gates, and buffers on the long placement nets before routing.
-- Final revision: slew on 50 pins; `drc` markers of the first via layer's corner spacing rule (V1.S.2), cause not found, and not known for the base revision; the `rtl` check's failure on run D's final netlist. The final revision's netlists, rebuilt to run D's figures, pass `rtl` after synthesis, scan, the tree and global routing, and the failing items are those that the check gives for this netlist against the base revision's RTL, so the failed run may have read a stale copy of the sources; this has not been confirmed on a final netlist.
+- Final revision: slew on 50 pins; `drc` markers of the first via layer's corner spacing rule (V1.S.2), cause not found, and not known for the base revision; and `rtl` on a final netlist. Run D's sign-off run failed `rtl` with the items that the check gives for this netlist against the base revision's RTL, so it may have read a stale copy of the sources; run E's routed netlist passes `rtl`, and its final netlist had not been read when this was written.
 - `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, the base revision reached global routing in 69 minutes, its detailed route took 55 minutes at 12 threads and the ECO and GDS about 20 more; the final revision's stages took the same, its route (51 minutes) after the base revision's. Both GDS files would then stand about 3 h 15 min after the start, and with both sign-off runs of about three hours side by side the whole run should take about 6 h 15 min, which has not been measured.
 - Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
 
