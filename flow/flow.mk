@@ -69,7 +69,7 @@ $(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/patch.tcl scripts/spef_drop_nets.py,)
 
 $(FLOW)/patch_route.stamp: $(FLOW)/patch_placed.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) flow/patch_route.tcl,)
+	$(call stamp,$< $(FLOW_SETUP) flow/patch_route.tcl flow/via_keepout.tcl,)
 
 # PATCH=1 puts the patch stage between detailed routing and the ECO.
 PATCH ?= 0

@@ -47,12 +47,22 @@ proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
-# Worst slew at SS over the register clock pins of a gate's output
+# Worst slew at SS over the register clock pins of a gate's output,
+# through the patch's leaf buffers
 proc gate_slew {gate} {
   set worst 0.0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match patch_leaf_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
   }
   return $worst
 }
@@ -138,14 +148,16 @@ foreach name [dict keys $long_nets] {
 
 # CLOCK GATES
 # The tree stage lets one gate drive a small part over up to twice the
-# usual reach, and in run D one such gate left 106 ps of clock-pin slew
-# at TT against 60. A gate whose registers see more than gate_slew at SS
-# on the routed parasitics gets a copy beside it on the same leaf, and
-# its registers are halved across the longer side between the two. A copy
-# placed among its own half lengthened the leaf net to reach it, and its
-# registers' clock came 90 ps late at FF.
-set gate_slew 55.0     ;# ps at SS
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+# usual reach, and in runs D and E one such gate (g_set[42].g_tag[2], 7
+# registers over 52 x 34 um) left 106 ps of clock-pin slew at TT against
+# 60. A gate whose registers see more than gate_slew at SS on the routed
+# parasitics keeps its place and drives two leaf buffers, one at the
+# centre of each half of its registers, split across the longer side.
+# Both halves then see the same added stage. Gate copies were tried
+# first and failed: a copy's own net was as long as the gate's, and its
+# registers got their clock 75 ps late at FF (runs/patch_stage.rst).
+set gate_slew 70.0     ;# ps at SS
+set leaf_buffer BUFx8_ASAP7_75t_SL
 set split_gates {}
 set routed_gate 0.0
 foreach inst [$block getInsts] {
@@ -157,15 +169,16 @@ foreach inst [$block getInsts] {
     lappend split_gates [list $inst $slew]
   }
 }
-set copies 0
+set leaf_buffers 0
 foreach entry $split_gates {
   lassign $entry gate slew
   set output [[$gate findITerm GCLK] getNet]
+  set output_name [get_full_name [get_nets -of_objects [sta_pin [$gate findITerm GCLK]]]]
   set points {}
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
+    lappend points [list $x $y [sta_pin $iterm]]
   }
   if {[llength $points] < 2} continue
   set xs [lmap point $points {lindex $point 0}]
@@ -174,40 +187,40 @@ foreach entry $split_gates {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $points] / 2}]
-  set near [lrange $points 0 [expr {$half - 1}]]
-  set far [lrange $points $half end]
-
-  set copy [odb::dbInst_create $block $gate_master [$gate getName]_patch]
-  set net [odb::dbNet_create $block [$output getName]_patch]
-  $net setSigType CLOCK
-  foreach pin {CLK ENA SE} {
-    set source [[$gate findITerm $pin] getNet]
-    if {$source ne "NULL"} {
-      [$copy findITerm $pin] connect $source
+  dict set split_nets [$output getName] 1
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
     }
+    set x [expr {$x / double([llength $group]) / $dbu}]
+    set y [expr {$y / double([llength $group]) / $dbu}]
+    set buffer_name patch_leaf_$leaf_buffers
+    set net_name patch_leaf_net_$leaf_buffers
+    insert_buffer -buffer_cell $leaf_buffer -net [get_nets $output_name] -load_pins [lmap point $group {lindex $point 2}] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+    incr leaf_buffers
   }
-  [$copy findITerm GCLK] connect $net
-  foreach point $far {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation {*}[$gate getLocation]
-  $copy setPlacementStatus PLACED
-  puts [format "patch: gate %s, %d registers over %.1f x %.1f um, %.1f ps at SS, split %d + %d" \
+  puts [format "patch: gate %s, %d registers over %.1f x %.1f um, %.1f ps at SS, two leaf buffers for %d + %d" \
     [$gate getName] [llength $points] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
-    $slew [llength $near] [llength $far]]
-  incr copies
-  foreach pin {CLK ENA SE GCLK} {
-    set source [[$gate findITerm $pin] getNet]
-    if {$source ne "NULL"} {
-      dict set split_nets [$source getName] 1
+    $slew $half [expr {[llength $points] - $half}]]
+}
+
+# The leaf buffers' nets are clock nets, routed on the clock layers
+foreach inst [$block getInsts] {
+  if {![string match patch_leaf_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setSigType CLOCK
     }
   }
 }
 
 # The placement estimate, then the routed SPEF over it without the nets
-# that the copies changed: every other net keeps its extracted parasitics,
+# that the patch changed: every other net keeps its extracted parasitics,
 # and the changed nets and the nets that repair creates are estimated from
 # placement.
 set listing [open $flow_dir/patch_nets.txt w]
@@ -224,7 +237,7 @@ file delete $flow_dir/patch.spef
 # count. Hold buffers stay barred, since with routed parasitics on their
 # neighbours a weak repeater looks strong enough.
 unset_case_analysis [get_ports {test_se test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 read_sdc constraints/func.sdc
 
 # HOLD
@@ -305,7 +318,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "patch: $copies gate copies, $added cells new, $resized resized, $moved moved, $removed removed"
+puts "patch: $leaf_buffers leaf buffers, $added cells new, $resized resized, $moved moved, $removed removed"
 puts "patch: [llength $changed_nets] nets changed"
 
 # GLOBAL ROUTE
@@ -315,7 +328,7 @@ write_db $flow_dir/patch_placed.odb
 
 set summary [open $report_dir/patch_repair.rpt w]
 puts $summary [format "long-net buffers              %d" $long_buffers]
-puts $summary [format "gate copies                   %d" $copies]
+puts $summary [format "leaf buffers                  %d" $leaf_buffers]
 puts $summary [format "cells new                     %d" $added]
 puts $summary [format "cells resized                 %d" $resized]
 puts $summary [format "cells moved                   %d" $moved]

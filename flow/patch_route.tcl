@@ -39,6 +39,9 @@ proc destroy_pin_nets {pins} {
   return $count
 }
 
+source [file join [file dirname [info script]] via_keepout.tcl]
+set keepout [via_keepout_create ICG*]
+
 set drc $report_dir/patch_drc.rpt
 set log $::env(PATCH_LOG)
 set route_attempts 4
@@ -52,6 +55,7 @@ for {set attempt 1} {1} {incr attempt} {
     error "the patch's detailed route stopped: $message"
   }
 }
+via_keepout_destroy $keepout
 check_antennas -report_file $report_dir/patch_antennas.rpt
 global_connect
 set unrouted 0
