@@ -80,6 +80,70 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# A threshold flavour one step slower (SLVT, LVT, RVT), or NULL
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq {}} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$next]
+}
+
+# One swap for each failing hold path and pass: the cell on the path,
+# launch register included, with the most setup slack at SS, if that
+# stays above guard and the endpoint gains. The paths are read out in
+# full first, since a slack query ends the timer's path list.
+proc hold_swaps {guard passes} {
+  set swaps 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+      }
+      lappend candidates $pins
+    }
+    if {[llength $candidates] == 0} break
+    set pass_swaps 0
+    foreach pins $candidates {
+      set endpoint [lindex $pins end]
+      set before [get_property $endpoint slack_min]
+      if {$before >= 0} continue
+      set best {}
+      set best_slack $guard
+      foreach pin [lrange $pins 0 end-1] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[regexp {^(ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        set slower [slower_master [$inst getMaster]]
+        if {$slower eq "NULL" || [footprint $slower] ne [footprint [$inst getMaster]]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best [list $inst $pin]
+          set best_slack $slack
+        }
+      }
+      if {$best eq {}} continue
+      lassign $best inst pin
+      set original [$inst getMaster]
+      $inst swapMaster [slower_master $original]
+      if {[get_property $pin slack_max] < $guard || [get_property $endpoint slack_min] <= $before} {
+        $inst swapMaster $original
+        continue
+      }
+      puts "eco: hold swap [$inst getName] [$original getName] to [[$inst getMaster] getName], [get_full_name $endpoint] [format %.1f $before] to [format %.1f [get_property $endpoint slack_min]] ps"
+      incr pass_swaps
+    }
+    incr swaps $pass_swaps
+    if {$pass_swaps == 0} break
+  }
+  return $swaps
+}
+
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics. The placement estimate is made first and the SPEF read over
@@ -127,6 +191,18 @@ if {$eco_in_place} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+  # Hold misses that routing leaves, in both modes, by slower flavours on
+  # their paths: a swap keeps every wire, where a hold buffer would need a
+  # new route. Run F's base revision missed by 3.8 ps on one scan link.
+  set hold_swap_guard 10.0   ;# ps of setup slack at SS kept by a swapped cell
+  set hold_swapped 0
+  foreach mode {func shift} {
+    read_sdc constraints/$mode.sdc
+    incr hold_swapped [hold_swaps $hold_swap_guard 5]
+  }
+  read_sdc constraints/func.sdc
+  puts "eco: $hold_swapped swaps for hold"
 } else {
   # DESIGN REPAIR
   # With test_se and test_mode free, as at placement and the tree, so that
@@ -308,6 +384,7 @@ puts $summary [format "cells moved                   %d" $moved]
 puts $summary [format "cells removed                 %d" $removed]
 puts $summary [format "Vt swaps in place             %d" $swapped]
 puts $summary [format "swaps taken back (shape)      %d" $reverted]
+puts $summary [format "of them for hold              %d" [expr {$eco_in_place ? $hold_swapped : 0}]]
 puts $summary [format "nets changed                  %d" $changed_nets]
 puts $summary [format "%-28s %10s %10s" "" routed repaired]
 foreach mode {func shift} {

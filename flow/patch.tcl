@@ -156,7 +156,7 @@ foreach name [dict keys $long_nets] {
 # Both halves then see the same added stage. Gate copies were tried
 # first and failed: a copy's own net was as long as the gate's, and its
 # registers got their clock 75 ps late at FF (runs/patch_stage.rst).
-set gate_slew 70.0     ;# ps at SS
+set gate_slew 60.0     ;# ps at SS; sign-off reads about 0.9 of it at TT, against 60
 set leaf_buffer BUFx8_ASAP7_75t_SL
 set split_gates {}
 set routed_gate 0.0
