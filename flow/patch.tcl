@@ -100,7 +100,8 @@ global_route -start_incremental
 # run D (a BUFx24 driving 28 pins) under the limit where the routed net
 # had 396 ps, and so left it alone. Every net over the slew limit on the
 # routed parasitics therefore gets a buffer for the half of its loads
-# farther from the driver, at their centre.
+# farther from the driver, at their centre. A net with one load gets its
+# buffer halfway, which run F's base revision lacked (one pin at 359 ps).
 sta::redirect_string_begin
 report_check_types -max_slew -violators -max_count 100000
 set violators [sta::redirect_string_end]
@@ -123,7 +124,7 @@ foreach name [dict keys $long_nets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq {} || [llength $loads] < 2} continue
+  if {$driver eq {} || [llength $loads] == 0} continue
   lassign [$driver getLocation] driver_x driver_y
   set points {}
   foreach iterm $loads {
@@ -137,8 +138,15 @@ foreach name [dict keys $long_nets] {
     incr x [lindex $point 1]
     incr y [lindex $point 2]
   }
-  set x [expr {$x / double([llength $points]) / $dbu}]
-  set y [expr {$y / double([llength $points]) / $dbu}]
+  if {[llength $loads] == 1} {
+    incr x $driver_x
+    incr y $driver_y
+    set x [expr {$x / 2.0 / $dbu}]
+    set y [expr {$y / 2.0 / $dbu}]
+  } else {
+    set x [expr {$x / double([llength $points]) / $dbu}]
+    set y [expr {$y / double([llength $points]) / $dbu}]
+  }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $name] -load_pins [lmap point $points {lindex $point 3}] \
     -location [list $x $y] -buffer_name patch_slew_$long_buffers -net_name patch_slew_net_$long_buffers
   dict set split_nets [$net getName] 1
