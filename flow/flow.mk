@@ -71,8 +71,9 @@ $(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
 $(FLOW)/patch_route.stamp: $(FLOW)/patch_placed.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/patch_route.tcl flow/via_keepout.tcl,)
 
-# PATCH=1 puts the patch stage between detailed routing and the ECO.
-PATCH ?= 0
+# The patch stage runs between detailed routing and the ECO, as in run F;
+# PATCH=0 leaves it out, as in runs D and E.
+PATCH ?= 1
 export ECO_INPUT := $(if $(filter 1,$(PATCH)),patch,route)
 $(FLOW)/eco.stamp: $(FLOW)/$(ECO_INPUT).odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl,$(ECO_INPUT))
