@@ -433,6 +433,16 @@ on the pipeline's timing, which its comment in the bench states.
        orders them (Where requests meet). M is in L's set, then in another
        set.
      - ``slot_pending`` in ``take_read``
+   * - ready after valid
+     - partial_wb
+     - The memory controller raises ``mc_wdata_ready`` only in cycles in
+       which ``mc_wdata_valid`` is 1, which valid/ready allows, and sixteen
+       dirty lines of sixteen sets are drained. Memory must take all sixteen
+       writes within 1,000 cycles, ``STATUS`` must then show no dirty line,
+       and the lines must read back. A write acceptance that counted idle
+       ready cycles as beats would retire at most seven writes here, so the
+       drains would stop after at most eleven.
+     - ``pin_beat_accept``
 
 Final revision cases
 ^^^^^^^^^^^^^^^^^^^^

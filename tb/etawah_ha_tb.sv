@@ -1341,6 +1341,49 @@ module etawah_ha_tb;
     wait_idle();
   endtask
 
+  // The memory controller raises mc_wdata_ready only in cycles with a beat on the pins, as
+  // valid/ready allows, so the drains go on only if the block counts beats and not ready
+  // cycles. Sixteen writes exceed the four that may await acceptance plus the seven that a
+  // stale count could still retire.
+  task automatic drain_with_ready_after_valid();
+    line_t  lines[16];
+    longint writes_before;
+    int     waited;
+    int     live;
+    int     dirty;
+
+    set_ctrl(8'h03, 1'b1);
+    settle();
+    set_ctrl(8'h03, 1'b0);
+    for (int k = 0; k < 16; k++) begin
+      lines[k] = region_line(62, 16 + k);
+      sockets[1].preload_dirty(lines[k], 1 + k % 3);
+      sockets[1].writeback(lines[k]);
+    end
+    wait_idle();
+
+    knobs.wdata_ready_after_valid = 1'b1;
+    writes_before = u_mem.writes_accepted;
+    set_ctrl(8'h03, 1'b1);
+    waited = 0;
+    while (u_mem.writes_accepted - writes_before < 16) begin
+      cycles(1);
+      waited++;
+      if (waited > 1000)
+        fail($sformatf("memory took %0d of 16 drain writes in 1000 cycles with mc_wdata_ready only beside a beat",
+                       u_mem.writes_accepted - writes_before));
+    end
+    read_status(live, dirty);
+    if (dirty != 0)
+      fail($sformatf("%0d dirty lines after 16 drain writes with mc_wdata_ready only beside a beat", dirty));
+    set_ctrl(8'h03, 1'b0);
+    knobs.wdata_ready_after_valid = 1'b0;
+
+    for (int k = 0; k < 16; k++)
+      sockets[0].read(lines[k], OP_RD_SHARED);
+    wait_idle();
+  endtask
+
   // PARTIAL WB
   task automatic test_partial_wb();
     line_t line;
@@ -1418,6 +1461,7 @@ module etawah_ha_tb;
       drain_meets_wb(variant);
     for (int variant = 0; variant < 2; variant++)
       drain_then_replace(variant);
+    drain_with_ready_after_valid();
   endtask
 
   // ECC

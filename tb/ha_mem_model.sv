@@ -143,6 +143,7 @@ module ha_mem_model
       mc_cmd_ready <= chance(knobs.cmd_ready_pct);
       // A lagging beat crosses the pins only once its command has waited beat_lag cycles.
       mc_wdata_ready <= chance(knobs.wdata_ready_pct) &&
+                        (!knobs.wdata_ready_after_valid || mc_wdata_valid) &&
                         (knobs.beat_lag == 0 ||
                          (unpaired_commands.size() > 0 && edge_here >= unpaired_commands[0] + longint'(knobs.beat_lag)));
       if (!returning) begin
