@@ -314,3 +314,19 @@ give.
      - 0
      - 0
      - 53.5%
+   * - `fourth_pass <fourth_pass.rst>`_, run F, base revision, commit 7ef477e on run E's route
+     - patch (leaf buffers), full detailed route with V1 keep-outs, ECO in place; sign-off
+     - -0.1
+     - -0.1
+     - -3.8
+     - 0
+     - 0
+     - 53.5%
+   * - `fourth_pass <fourth_pass.rst>`_, run F, final revision, commit 3fbe361 on run E's route
+     - patch (leaf buffers), full detailed route with V1 keep-outs, ECO with hold swaps, own extraction
+     - +0.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 53.2%

@@ -140,11 +140,24 @@ From the report of ``strap_moved``:
    FAIL 1 difference
      grid VDD M5 wires in database units, 1 only in base {151632 164016 151752 169488 STRIPE}, 1 only in final {151680 164016 151800 169488 STRIPE}
 
+Run F
+-----
+
+The comparison read run F's two final databases, each in its own build
+folder, with ``make compare-revisions REVISION_BASE=... REVISION_FINAL=...``.
+The patch stage, its route and the ECO leave macros and supply wires
+alone, and both revisions came out alike again::
+
+   base    /var/cache/etawah/rel/flow/final.odb
+   final   /var/cache/etawah/relF/fwd/flow/final.odb
+   ...
+   PASS 11 macros and 40 supply groups identical
+
 Not yet checked
 ---------------
 
 - The comparison has not run inside ``make signoff`` from a clean
-  checkout. It read run D's two final databases, linked in by hand.
+  checkout. It read run D's and run F's final databases, named by hand.
 - The failures for no macros and for no supply wires have no bad input of
   their own.
 - Only special wires are compared. Supply pins belong to sign-off's frozen

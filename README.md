@@ -6,38 +6,38 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 <img src="runs/etawah_ha_fwd_final.png" alt="Final revision, routed" width="480">
 
-The picture is the final revision's final database from run D.
+The picture is the final revision's final database from run F.
 
-**Status: not signed off.** Both revisions were routed in run D (runs/third_pass.rst) with no router violation and streamed to GDS in the frozen outline (275.40 x 183.60 um). No `signoff` run has given SIGNOFF PASS on either revision, and release 1.0 has not been made. The base revision misses hold at FF by 5.0 ps on 9 endpoints, slew on 47 pins and clock-pin slew at TT on 8 pins. The final revision meets setup and hold in sign-off's `slack` check and its frozen outline and pins, and fails slew on 50 pins, a via spacing rule in `drc`, and in run D the `rtl` check's register pairing, which run E's routed netlist passes. Run D's build folder was lost when the build machine was replaced. Run E rebuilt both revisions from a clean checkout of commit 0a22b3c and matched run D's figures through global routing; it was used to try the patch stage's second round on the base revision, which mended the signal slew but broke the clock tree (runs/patch_stage.rst). Run E's final revision routed with no violation and met setup on our own extraction after the ECO (+0.6 ps), with -0.3 ps of hold at FF, and its sign-off run had passed `lock`, `size`, `structure`, `design`, `frozen` and `equiv`, with `rtl` passing on its routed netlist, when this was written. The figures below are run D's.
+**Status: not signed off.** Run F (runs/fourth_pass.rst) took both revisions from run E's routed databases through the patch stage (leaf buffers under spread clock gates, buffers on long nets, hold repair), a full detailed route with V1 keep-outs around the clock gates, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed three items by small margins: setup by 0.114 ps on one clock-gate enable, hold by 3.8 ps on one scan link, and slew on one pin (0.359 ns against 0.32). Its clock-pin slew at TT, drc, rtl and routing now pass. Our own clock tree check fails at SS (361.9 ps of insertion delay, 97.8 ps of skew), since the leaf buffers were added after the tree and are not balanced. The final revision's partial sign-off run on run F passed `slack` (setup and hold, both modes, every corner), `rtl`, `equiv`, and found no `drc` or slew failure beside two stale pending rows; its complete sign-off run had not ended when this was written (runs/fourth_pass.rst). Release 1.0 has not been made.
 
 ## Targets
 
-Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them. Run D's layout figures are from the flow of commits c195e9e (through placement), 04b2a24 (tree), 266bb61 (global and detailed route) and e8b97fc (ECO), for both revisions. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
+Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them; sign-off's bench, coverage and mutant figures of run F are from the same bench, before the drain case of commit d8bf9e3. Run F's layout figures start from run E's routed databases (a clean checkout of commit 0a22b3c, whose stages through detailed routing are unchanged since). The base revision's patch stage, patch route, ECO and final stage are from commit 7ef477e, the final revision's from commit 3fbe361. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.333 ps in `func` (run D, sign-off) | met in both modes (run D, sign-off `slack`, 39 of 39 items); 0.0 ps own extraction after the ECO |
-| hold at FF | 0 ps | not met: -5.0 ps on 9 endpoints in both modes (run D, sign-off) | met in both modes (run D, sign-off); +0.5 ps `func`, +3.6 ps `shift` own extraction |
-| slew | at most 0.32 ns | not met: 0.387 ns on 47 pins at SS (run D, sign-off) | not met: 0.357 ns on 50 pins at SS (run D, sign-off) |
-| AHB clock | 5.0 ns | worst hclk setup slack +2.26 ns at SS, routed (run B) | met (run D, sign-off `slack`) |
-| clock insertion delay | at most 350 ps | 337.3 ps at SS, 251.2 ps at FF (run D, SPEF) | 319.2 ps at SS, 242.6 ps at FF (run D, SPEF) |
-| clock skew | at most 80 ps | 74.0 ps at SS, 64.6 ps at FF (run D, SPEF) | 62.4 ps at SS, 61.4 ps at FF (run D, SPEF) |
-| clock-pin slew at TT (sign-off) | at most 60 ps | not met: 105.98 ps on 8 of 25,138 pins under one tag-set gate (run D, routed database) | not read: the `clocks` check had not ended |
-| utilization, routed | 42 to 56% | 53.4% (run D) | 53.1% (run D) |
-| SLVT share | at most 25% of cells | 5.4% (run D) | 5.8% (run D) |
-| detailed route | no violation | 0 after 8 iterations (run D) | 0 (run D, 93 minutes) |
-| DRC, kit deck (sign-off) | nothing beyond a stock block | not read | not met: V1.S.2 markers in 107 of 532 windows (run D) |
-| LVS (sign-off) | clean | passes (run D) | passes (run D) |
-| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run B); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | not read |
-| outline | 275.40 x 183.60 um | 275.40 x 183.60 um (every run since run B) | passes sign-off's frozen check (run D) |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | not met: -0.114 ps on 1 endpoint in `func` (run F, sign-off); met in `shift` | met in both modes (run F, sign-off `slack`, 39 of 39 items); +0.7 ps own extraction |
+| hold at FF | 0 ps | not met: -3.784 ps on 1 endpoint in both modes (run F, sign-off); +1.7 ps with the ECO's hold swap of commit 3fbe361 (own extraction, not read by sign-off) | met in both modes (run F, sign-off `slack`); +3.8 ps `func`, +6.8 ps `shift` own extraction |
+| slew | at most 0.32 ns | not met: 0.359 ns on 1 pin at SS (run F, sign-off) | met (run F, sign-off `electrical`) |
+| AHB clock | 5.0 ns | met (run F, sign-off `slack`) | met (run F, sign-off `slack`) |
+| clock insertion delay | at most 350 ps | not met: 361.9 ps at SS, 259.7 ps at FF (run F, own extraction) | 338.8 ps at SS, 241.9 ps at FF (run F, own extraction) |
+| clock skew | at most 80 ps | not met: 97.8 ps at SS, 72.4 ps at FF (run F, own extraction) | not met: 82.2 ps at SS, 61.0 ps at FF (run F, own extraction) |
+| clock-pin slew at TT (sign-off) | at most 60 ps | met (run F, sign-off `clocks`) | not read on run F; run E: 70.563 ps on 6 pins (sign-off) |
+| utilization, routed | 42 to 56% | 53.5% (run F) | 53.2% (run F) |
+| SLVT share | at most 25% of cells | 5.4% (run F) | 5.8% (run F) |
+| detailed route | no violation | 0 after 10 iterations (run F, 48 minutes at 12 threads) | 0 after 8 iterations (run F, 32 minutes at 10 threads) |
+| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (run F) | no marker in the deck's sampled windows (run F, sign-off `drc`) |
+| LVS (sign-off) | clean | passes (run F) | passes (run E) |
+| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | passes sign-off's `ir` check (run E) |
+| outline | 275.40 x 183.60 um | 275.40 x 183.60 um (every run since run B) | passes sign-off's frozen check (run F) |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
 | requests accepted | 100 per 100 cycles | 100 on the workload run's mix | 100 on the same mix |
 | buffer line transfers | 100 per 100 cycles | 100 | 100 |
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
-| cells after synthesis | 1.5 x 96,000 | 85,192 (78,703 logic) in run D | 83,326 (runs/fwd_placement.rst) |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (CI, commit a71de51) | passes (run D, sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (CI, commit a71de51) | passes (run D, sign-off `mutants`) |
+| cells after synthesis | 1.5 x 96,000 | 85,181 (run F, sign-off `size`) | 83,868 (run E, sign-off `size`) |
+| coverage | 90% of lines and branches | passes (run F, sign-off `coverage`) | passes (run F, sign-off `coverage`) |
+| mutants | 26 of 30, 14 of 20 | passes (run F, sign-off `mutants`) | passes (run F, sign-off `mutants`, one survivor, caught since commit d8bf9e3) |
 
 Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). One request a cycle holds for the workload run's mix. At one request a cycle, half reads and half whole-line writebacks, about 36 tracker entries would be live if every read missed the victim buffer (27.5 for the reads, 8.5 for the writebacks), against the 32 that the block has (specification, Entries and throughput). Reads may use only 24 of them, since 8 are reserved for writebacks, so such a miss-only mix falls to about 0.44 reads a cycle.
 
@@ -46,20 +46,21 @@ Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload
 Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
-- RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass, and they catch every mutant that sign-off draws.
-- Flow from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with setup and hold repair on parasitics fitted to extraction, detailed route, an in-place ECO (threshold swaps on the routed extraction), fill, DEF and GDS.
-- Both revisions routed with no router violation in run D, each in the frozen outline, with our own checks (scan shift through every chain, four-state run, clock insertion and skew, utilization and SLVT share) passing on their final databases.
-- The final revision's sign-off run on run D passed 19 checks, among them `slack` (setup and hold, both modes, every corner), `frozen`, `equiv`, `crossings`, `lvs`, `grid`, `gatesim` and `power` (runs/third_pass.rst).
-- Comparison of the two revisions' final databases (`make compare-revisions`, run by `make signoff`): on run D the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
+- RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions. The one survivor of sign-off's mutant draw on the final revision (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
+- Flow from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with setup and hold repair on parasitics fitted to extraction, detailed route, the patch stage on the routed extraction (leaf buffers under spread clock gates, buffers on long nets, hold repair) with a full detailed route and V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction), fill, DEF and GDS.
+- Both revisions routed with no router violation in run F, each in the frozen outline. Scan shift through every chain, the four-state run, utilization and SLVT share pass on both final databases.
+- The cause of the V1.S.2 markers: router V1s 18 to 22 nm from the clock gates' own V1s. With the keep-outs, sign-off's `drc` passes on the base revision and no marker is left in a run of the V1 rules over its whole GDS (runs/fourth_pass.rst).
+- The base revision's complete sign-off run on run F: 25 checks pass, among them `rtl` on the final netlist, `drc`, `lvs`, `routing`, `ir`, `power`, `gatesim`, `sdc`, `constrained`, `exceptions` and `goals`, and `clocks` apart from two stale pending rows (runs/fourth_pass.rst).
+- Comparison of the two revisions' final databases (`make compare-revisions`, run by `make signoff`): on run F the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
 - Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Run D's base revision views pass all 90 read-back checks.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
-- SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run, since neither revision passes; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- A complete sign-off run on the base revision. Run D's base revision was read by `rtl`, `slack`, `electrical`, `parasitics`, `corners` and `clocks`, and by the ten checks that ended in a run stopped at 70 minutes (all passed); `lock`, `mutants`, `gatesim`, `macros`, `routing`, `antenna`, `power`, `ir`, `drc`, `sdc`, `constrained`, `exceptions` and `goals` have not read it. On the final revision `clocks`, `exceptions`, `constrained`, `sdc`, `routing`, `ir` and `goals` had not ended when its run stopped.
-- Base revision: hold at FF (-5.0 ps on 9 endpoints, from the memory port's pin registers into the read queue), slew on 47 pins of four nets, and clock-pin slew at TT on 8 pins under one uncopied tag-set gate. Three attempts are recorded: a hold step in the in-place ECO (runs/third_pass.rst) and two rounds of the patch stage (`PATCH=1`, runs/patch_stage.rst), which adds cells on the routed database. Both rounds broke hold and skew through the gate copies' routed clock nets (run E: -47.1 ps of hold, 128.2 ps of skew at SS), though the second took the slew misses from 58 pins to 5. Routing only the changed nets failed on a written database (5,937,800 violations), so the patch stage now routes the whole design again. The next attempt belongs in the tree stage: a copy or a leaf buffer for small spread gates, and buffers on the long placement nets before routing.
-- Final revision: slew on 50 pins; `drc` markers of the first via layer's corner spacing rule (V1.S.2), cause not found, and not known for the base revision; and `rtl` on a final netlist. Run D's sign-off run failed `rtl` with the items that the check gives for this netlist against the base revision's RTL, so it may have read a stale copy of the sources; run E's routed netlist passes `rtl`, and its final netlist had not been read when this was written.
-- `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, the base revision reached global routing in 69 minutes, its detailed route took 55 minutes at 12 threads and the ECO and GDS about 20 more; the final revision's stages took the same, its route (51 minutes) after the base revision's. Both GDS files would then stand about 3 h 15 min after the start, and with both sign-off runs of about three hours side by side the whole run should take about 6 h 15 min, which has not been measured.
+- SIGNOFF PASS on the base revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
+- Base revision, run F: setup -0.114 ps on one clock-gate enable whose path is SLVT throughout, hold -3.784 ps on one scan link into a register below a leaf buffer (the ECO's hold swap of commit 3fbe361 mends it on our own extraction, +1.7 ps, but no sign-off run has read it), and slew on one pin of a one-load net (0.359 ns; the patch stage of commit 3c6c638 buffers such nets, not yet run).
+- Clock tree at SS on our own check: the leaf buffers that mend clock-pin slew are added after the tree, so their registers come last (base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew). They belong in the tree stage, where the builder balances them. A trial tree with small parts held to 45 um, in place of 60, made 73 more gate copies and read 8 ps more insertion delay on placement parasitics; it has not been routed.
+- Final revision: a complete sign-off run on run F, and its record (runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded).
+- `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads); run F's patch stage adds about 15 minutes, its full detailed route about 50 and the ECO 15 for each revision, and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F with other work beside it. The whole run should take about 6 h 30 min, which has not been measured.
 - Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
 
 ## Tools
