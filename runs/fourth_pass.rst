@@ -20,8 +20,8 @@ V1 corner spacing
 Run E's final revision had V1.S.2 markers in sign-off's ``drc`` (three in
 the 107 windows that the deck samples out of 532; ``note: the deck ran
 on 107 of the die's 532 windows``). The pending row had read that count
-as the number of failing windows. A run of the deck's V1 rules alone over
-the whole GDS found seven, and every one is a router V1 next to a V1 of
+as the number of failing windows. For diagnosis we ran the deck's V1 rules alone
+over the whole GDS in KLayout, outside the repository. They found seven, and every one is a router V1 next to a V1 of
 an ``ICGx8DC_ASAP7_75t_SL`` clock gate::
 
    marker 126.743 144.009
@@ -142,8 +142,8 @@ at SS rose from run D's 337.3 ps to 361.9 ps. A stage added after the
 tree is not balanced against the rest. The buffers belong in the tree
 stage, placed before the builder runs, so that it balances them.
 
-A run of the deck's V1 rules alone over the base revision's whole GDS
-found no V1.S.2 marker.
+The same diagnostic run of the deck's V1 rules over the base revision's
+whole GDS found no V1.S.2 marker.
 
 Base revision sign-off
 ----------------------
@@ -254,3 +254,43 @@ after the seventh). The ECO made 52 swaps, 2 of them for hold:
 Utilization is 53.2% and the SLVT share 5.8%. The latest register at SS
 is again below a leaf buffer (``g_set[59].g_tag[2]``), 2.2 ps over the
 skew limit.
+
+Final revision's views and mutants
+----------------------------------
+
+``make views REVISION=etawah_ha_fwd`` on the final revision's run F
+database took 13 minutes, and every view read back:
+
+.. code-block:: text
+
+   views etawah_ha_fwd: 13 min, read-back 90 PASS, 0 FAIL
+   setup worst slack 0.73 ps, TNS 0.00 ps, failing endpoints 0      (func, SS)
+   hold  worst slack 3.77 ps, TNS 0.00 ps, failing endpoints 0      (func, FF)
+   VDD  154 feed points, worst drop 11.17 mV, 1.77 % of 0.63 V
+   VSS  161 feed points, worst drop 10.32 mV, 1.64 % of 0.63 V
+
+Run E's sign-off run had left one mutant alive on the final revision,
+``port_wdata_valid`` inverted in the write acceptance
+(``pin_beat_accept``). In the final revision the crossing's data no
+longer waits for the drain, so the mutant only changed when drain writes
+retire, while the memory controller raised ready in idle cycles. The
+drain case of commit d8bf9e3 (``partial_wb`` run) raises
+``mc_wdata_ready`` only beside a valid beat, and the mutant then stops the
+drains after a few writes. ``signoff run signoff/etawah_ha_fwd.toml
+--only mutants`` on that bench passed with no survivor (374 s).
+
+Not done or not checked
+-----------------------
+
+- The base revision's ECO with the hold swap, and the patch stage's
+  buffer for one-load nets (commit 3c6c638), have not been run on a
+  database that sign-off read. The swap ran once, in a scratch folder,
+  on the base revision's ``patch.odb``.
+- No stage builds both revisions from a clean checkout with this flow
+  yet: run F took run E's routed databases, and the final revision's
+  patch and ECO ran in a scratch checkout of the same commit's flow
+  scripts, with its upstream files copied from run E's build folder.
+- The leaf buffers are not balanced by the tree builder, and our own
+  clock tree check fails at SS on both revisions.
+- The V1 keep-outs are made only in the patch route. The plain route
+  stage (``PATCH=0``) has none.

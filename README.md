@@ -37,7 +37,7 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
 | cells after synthesis | 1.5 x 96,000 | 85,181 (run F, sign-off `size`) | 83,868 (run E, sign-off `size`) |
 | coverage | 90% of lines and branches | passes (run F, sign-off `coverage`) | passes (run F, sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 | passes (run F, sign-off `mutants`) | passes (run F, sign-off `mutants`, one survivor, caught since commit d8bf9e3) |
+| mutants | 26 of 30, 14 of 20 | passes (run F, sign-off `mutants`) | passes (run F, sign-off `mutants`, one survivor); no survivor on the bench of commit d8bf9e3 (sign-off `mutants` alone) |
 
 Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). One request a cycle holds for the workload run's mix. At one request a cycle, half reads and half whole-line writebacks, about 36 tracker entries would be live if every read missed the victim buffer (27.5 for the reads, 8.5 for the writebacks), against the 32 that the block has (specification, Entries and throughput). Reads may use only 24 of them, since 8 are reserved for writebacks, so such a miss-only mix falls to about 0.44 reads a cycle.
 
@@ -52,7 +52,7 @@ Closed:
 - The cause of the V1.S.2 markers: router V1s 18 to 22 nm from the clock gates' own V1s. With the keep-outs, sign-off's `drc` passes on the base revision and no marker is left in a run of the V1 rules over its whole GDS (runs/fourth_pass.rst).
 - The base revision's complete sign-off run on run F: 25 checks pass, among them `rtl` on the final netlist, `drc`, `lvs`, `routing`, `ir`, `power`, `gatesim`, `sdc`, `constrained`, `exceptions` and `goals`, and `clocks` apart from two stale pending rows (runs/fourth_pass.rst).
 - Comparison of the two revisions' final databases (`make compare-revisions`, run by `make signoff`): on run F the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
-- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Run D's base revision views pass all 90 read-back checks.
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Run D's base revision views and run F's final revision views pass all 90 read-back checks each.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
