@@ -245,7 +245,7 @@ macro placement and power grid, so the chip can take either one without
 a change. Sign-off's frozen check of ``etawah_ha_fwd`` passes against the
 base revision's floorplan, and our comparison of the two final databases
 finds the eleven SRAMs and every supply wire and via identical. The
-figures below are from run D of both revisions, read on their final
+figures below are from run F of both revisions, read on their final
 databases with our own extraction unless marked sign-off.
 
 .. list-table::
@@ -255,26 +255,32 @@ databases with our own extraction unless marked sign-off.
      - ``etawah_ha``
      - ``etawah_ha_fwd``
    * - ``clk`` insertion delay at SS / FF
-     - 337.3 / 251.2 ps
-     - 319.2 / 242.6 ps
+     - 361.9 / 259.7 ps
+     - 338.8 / 241.9 ps
    * - ``clk`` skew at SS / FF
-     - 74.0 / 64.6 ps
-     - 62.4 / 61.4 ps
+     - 97.8 / 72.4 ps
+     - 82.2 / 61.0 ps
    * - setup at SS, ``func`` (sign-off)
-     - +0.333 ps
+     - -0.114 ps on one internal endpoint
      - met
    * - hold at FF, both modes (sign-off)
-     - -5.0 ps on 9 internal endpoints
+     - -3.784 ps on one internal endpoint
      - met
    * - scan chains in ``clk`` / ``hclk``
      - 16 of 1,565 to 1,566 flops / 1 of 75
      - 16 of 1,558 to 1,559 flops / 1 of 75
    * - static drop at SS, VDD / VSS
-     - 1.75% / 1.82% (estimate at 10% activity)
-     - not read
+     - 1.75% / 1.82% (run D, estimate at 10% activity)
+     - 1.77% / 1.64% (estimate at 10% activity)
    * - crossing writeback's data to the requester
      - 17 cycles
      - 6 cycles
+
+The latest registers of both revisions sit below the leaf buffers that
+the patch stage adds under a few spread clock gates, and set the
+insertion delay and skew at SS. Both exceed the specification's 350 ps
+and 80 ps in the base revision, and the skew does in the final revision;
+the tree stage is to take the buffers over and balance them.
 
 The insertion delays are the latest register clock pin's arrival from the
 ``clk`` port, which the mesh stop and the memory controller must balance
