@@ -112,9 +112,17 @@ it made one swap::
    eco: hold swap u_vb_tags.g_set\[14\].g_tag\[0\].tag_q\[1\]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R,
         u_vb_tags.g_set[42].g_tag[2].tag_q[3]_reg/SI -3.8 to 4.4 ps
 
-That trial ran in a scratch folder on the same ``patch.odb``. The base
-revision's final database and its sign-off run below are from commit
-7ef477e, without the swap.
+That trial ran in a scratch folder on the same ``patch.odb``, followed by
+the ECO's reports and the final stage. Sign-off's ``slack`` alone
+(``--only slack``) read that database with hold met and the setup miss
+unchanged::
+
+   OPEN  slack        38 of 39 items passed, 1290 s
+           fail setup/func/SS: -0.000114 ns (at least 0), snoop_line[19]_reg/QN to u_vb_tags.g_set[16].g_tag[0].u_tag_gate.u_icg_2_3_2/ENA
+   figures: period_ns=1.176 setup_slack_ns=-0.000114 hold_slack_ns=0.0017
+
+The base revision's complete sign-off run below read the final database
+of commit 7ef477e, without the swap.
 
 The remaining slew pin is the input of ``_105839_``, whose net has one
 load. The patch stage buffered only nets with two loads or more, and
@@ -282,10 +290,9 @@ drains after a few writes. ``signoff run signoff/etawah_ha_fwd.toml
 Not done or not checked
 -----------------------
 
-- The base revision's ECO with the hold swap, and the patch stage's
-  buffer for one-load nets (commit 3c6c638), have not been run on a
-  database that sign-off read. The swap ran once, in a scratch folder,
-  on the base revision's ``patch.odb``.
+- The patch stage's buffer for one-load nets (commit 3c6c638) has not
+  run. The base revision's hold swap was read by sign-off's ``slack``
+  alone, not by a complete run.
 - No stage builds both revisions from a clean checkout with this flow
   yet: run F took run E's routed databases, and the final revision's
   patch and ECO ran in a scratch checkout of the same commit's flow
