@@ -57,7 +57,7 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on the base revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- Base revision, run F: setup -0.114 ps on one clock-gate enable whose path is SLVT throughout, hold -3.784 ps on one scan link into a register below a leaf buffer in the complete run (with the ECO's hold swap of commit 3fbe361, sign-off's `slack` alone reads +1.7 ps, and the hold rows are gone from signoff/pending), and slew on one pin of a one-load net (0.359 ns; the patch stage of commit 3c6c638 buffers such nets, not yet run).
+- Base revision, run F: setup -0.114 ps on one clock-gate enable whose path is SLVT throughout apart from its LVT launch register (a setup swap of that register in the ECO is the next step), hold -3.784 ps on one scan link into a register below a leaf buffer in the complete run (with the ECO's hold swap of commit 3fbe361, sign-off's `slack` alone reads +1.7 ps, and the hold rows are gone from signoff/pending), and slew on one pin of a one-load net (0.359 ns; the patch stage of commit 3c6c638 buffers such nets, not yet run).
 - Clock tree at SS on our own check: the leaf buffers that mend clock-pin slew are added after the tree, so their registers come last (base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew). They belong in the tree stage, where the builder balances them. A trial tree with small parts held to 45 um, in place of 60, made 73 more gate copies and read 8 ps more insertion delay on placement parasitics; it has not been routed.
 - Final revision: a complete sign-off run on run F, and its record (runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded).
 - `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads); run F's patch stage adds about 15 minutes, its full detailed route about 50 and the ECO 15 for each revision, and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F with other work beside it. The whole run should take about 6 h 30 min, which has not been measured.
