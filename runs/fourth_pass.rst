@@ -263,6 +263,32 @@ Utilization is 53.2% and the SLVT share 5.8%. The latest register at SS
 is again below a leaf buffer (``g_set[59].g_tag[2]``), 2.2 ps over the
 skew limit.
 
+Final revision sign-off
+-----------------------
+
+A complete run, ``signoff run signoff/etawah_ha_fwd.toml -j 8 --record``,
+read the final revision's run F database. By the time this record was
+written (2 h 5 min in), every check but ``routing``, ``goals`` and
+``record`` had ended, and all passed except ``clocks``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2526 s
+   PASS  slack        39 of 39 items passed, 2529 s
+   PASS  drc          3 of 3 items passed, 2818 s
+   PASS  lvs          7 of 7 items passed, 4823 s
+   FAIL  clocks       14 of 16 items passed, 7362 s
+           fail slew/func/TT: 66.847 ps (at most 60), u_vb_tags.g_set[59].g_tag[2].tag_q[27]_reg/CLK; 1 of 25014 pins over
+
+The pin lies below one of the leaf buffers of ``g_set[59].g_tag[2]``,
+whose nets the patch stage judged by their placement estimate. Run E's
+70.563 ps on 6 pins is down to one pin, but the final revision is not
+signed off. Its other checks (``lock``, ``size``, ``structure``,
+``design``, ``frozen``, ``equiv``, ``bench``, ``coverage``, ``gatesim``,
+``mutants``, ``rtl``, ``crossings``, ``placement``, ``macros``, ``grid``,
+``power``, ``parasitics``, ``corners``, ``ir``, ``sdc``, ``constrained``,
+``exceptions``) passed.
+
 Final revision's views and mutants
 ----------------------------------
 
@@ -298,6 +324,9 @@ Not done or not checked
   patch and ECO ran in a scratch checkout of the same commit's flow
   scripts, with its upstream files copied from run E's build folder.
 - The leaf buffers are not balanced by the tree builder, and our own
-  clock tree check fails at SS on both revisions.
+  clock tree check fails at SS on both revisions; their nets are placed
+  by estimate, and one of them left 66.847 ps of clock-pin slew at TT.
+- The final revision's sign-off run had not ended ``routing``, ``goals``
+  and ``record`` when this was written.
 - The V1 keep-outs are made only in the patch route. The plain route
   stage (``PATCH=0``) has none.

@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run F.
 
-**Status: not signed off.** Run F (runs/fourth_pass.rst) took both revisions from run E's routed databases through the patch stage (leaf buffers under spread clock gates, buffers on long nets, hold repair), a full detailed route with V1 keep-outs around the clock gates, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed three items by small margins: setup by 0.114 ps on one clock-gate enable, hold by 3.8 ps on one scan link (met at +1.7 ps once the ECO's new hold swap was applied, read by sign-off's `slack` alone), and slew on one pin (0.359 ns against 0.32). Its clock-pin slew at TT, drc, rtl and routing now pass. Our own clock tree check fails at SS (361.9 ps of insertion delay, 97.8 ps of skew), since the leaf buffers were added after the tree and are not balanced. The final revision's partial sign-off run on run F passed `slack` (setup and hold, both modes, every corner), `rtl`, `equiv`, and found no `drc` or slew failure beside two stale pending rows; its complete sign-off run had not ended when this was written (runs/fourth_pass.rst). Release 1.0 has not been made.
+**Status: not signed off.** Run F (runs/fourth_pass.rst) took both revisions from run E's routed databases through the patch stage (leaf buffers under spread clock gates, buffers on long nets, hold repair), a full detailed route with V1 keep-outs around the clock gates, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed three items by small margins: setup by 0.114 ps on one clock-gate enable, hold by 3.8 ps on one scan link (met at +1.7 ps once the ECO's new hold swap was applied, read by sign-off's `slack` alone), and slew on one pin (0.359 ns against 0.32). Its clock-pin slew at TT, drc, rtl and routing now pass. Our own clock tree check fails at SS (361.9 ps of insertion delay, 97.8 ps of skew), since the leaf buffers were added after the tree and are not balanced. The final revision's complete sign-off run on run F passed every check that had ended, among them `slack`, `electrical`, `drc`, `lvs`, `rtl`, `equiv`, `ir`, `sdc`, `constrained` and `exceptions`, and failed only `clocks`, on one clock pin at TT (66.847 ps against 60) below a leaf buffer; `routing`, `goals` and `record` had not ended when this was written (runs/fourth_pass.rst). Release 1.0 has not been made.
 
 ## Targets
 
@@ -22,13 +22,13 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 | AHB clock | 5.0 ns | met (run F, sign-off `slack`) | met (run F, sign-off `slack`) |
 | clock insertion delay | at most 350 ps | not met: 361.9 ps at SS, 259.7 ps at FF (run F, own extraction) | 338.8 ps at SS, 241.9 ps at FF (run F, own extraction) |
 | clock skew | at most 80 ps | not met: 97.8 ps at SS, 72.4 ps at FF (run F, own extraction) | not met: 82.2 ps at SS, 61.0 ps at FF (run F, own extraction) |
-| clock-pin slew at TT (sign-off) | at most 60 ps | met (run F, sign-off `clocks`) | not read on run F; run E: 70.563 ps on 6 pins (sign-off) |
+| clock-pin slew at TT (sign-off) | at most 60 ps | met (run F, sign-off `clocks`) | not met: 66.847 ps on 1 of 25,014 pins below a leaf buffer (run F, sign-off) |
 | utilization, routed | 42 to 56% | 53.5% (run F) | 53.2% (run F) |
 | SLVT share | at most 25% of cells | 5.4% (run F) | 5.8% (run F) |
 | detailed route | no violation | 0 after 10 iterations (run F, 48 minutes at 12 threads) | 0 after 8 iterations (run F, 32 minutes at 10 threads) |
 | DRC, kit deck (sign-off) | nothing beyond a stock block | passes (run F) | no marker in the deck's sampled windows (run F, sign-off `drc`) |
-| LVS (sign-off) | clean | passes (run F) | passes (run E) |
-| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | passes sign-off's `ir` check (run E) |
+| LVS (sign-off) | clean | passes (run F) | passes (run F) |
+| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | passes sign-off's `ir` check (run F); 1.77% VDD, 1.64% VSS at 10% input activity (run F, own analysis, `make views`) |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um (every run since run B) | passes sign-off's frozen check (run F) |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
@@ -59,7 +59,7 @@ Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on the base revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
 - Base revision, run F: setup -0.114 ps on one clock-gate enable whose path is SLVT throughout apart from its LVT launch register (a setup swap of that register in the ECO is the next step), hold -3.784 ps on one scan link into a register below a leaf buffer in the complete run (with the ECO's hold swap of commit 3fbe361, sign-off's `slack` alone reads +1.7 ps, and the hold rows are gone from signoff/pending), and slew on one pin of a one-load net (0.359 ns; the patch stage of commit 3c6c638 buffers such nets, not yet run).
 - Clock tree at SS on our own check: the leaf buffers that mend clock-pin slew are added after the tree, so their registers come last (base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew). They belong in the tree stage, where the builder balances them. A trial tree with small parts held to 45 um, in place of 60, made 73 more gate copies and read 8 ps more insertion delay on placement parasitics; it has not been routed.
-- Final revision: a complete sign-off run on run F, and its record (runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded).
+- Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60); the leaf buffers' nets were placed by the patch stage's estimate. Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
 - `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads); run F's patch stage adds about 15 minutes, its full detailed route about 50 and the ECO 15 for each revision, and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F with other work beside it. The whole run should take about 6 h 30 min, which has not been measured.
 - Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
 
