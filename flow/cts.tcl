@@ -356,6 +356,56 @@ foreach clock {clk hclk} {
   $buffer setPlacementStatus PLACED
 }
 
+# WIDE GATE PARTS
+# A part of fewer than gate_sinks registers may spread over twice the
+# reach. Routed, the seven-register parts of run E over 40 um wide read up
+# to 116 ps of clock slew at SS, against at most 61 ps for the narrower
+# ones. Splitting them before the tree, with more copies on the builder's
+# gate tree, made that tree 7 to 24 ps later (three trials). After the
+# tree, each wide part therefore gets a second copy of its gate beside it,
+# on the same leaf net, for the registers on one side. The copy sits
+# where the gate does, since a copy among its registers lengthens the leaf
+# (round 2 of the patch stage).
+set split_span 40.0   ;# um
+set split_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $split_span * $dbu} continue
+
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  set net [odb::dbNet_create $block [$output getName]_split]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    set source [[$gate findITerm $pin] getNet]
+    if {$source ne "NULL"} {
+      [$copy findITerm $pin] connect $source
+    }
+  }
+  [$copy findITerm GCLK] connect $net
+  foreach point [lrange $points [expr {[llength $points] / 2}] end] {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[$gate getLocation]
+  $copy setPlacementStatus PLACED
+  incr split_copies
+}
+puts "wide gate parts: $split_copies copies beside their gates"
+
 # SCAN CHAINS BY LEAF
 # The chains were stitched by location before the tree existed. A link
 # between neighbours under different leaf nets carries their skew on a path
@@ -553,7 +603,7 @@ set cells [llength [$block getInsts]]
 set summary [open $report_dir/cts_summary.rpt w]
 puts $summary [format "cells                 %d (%d before the tree)" $cells $cells_before]
 puts $summary [format "clock buffers         %d" $clock_cells]
-puts $summary [format "clock gates           %d (%d copies)" $gates $copies]
+puts $summary [format "clock gates           %d (%d copies, %d beside wide parts)" $gates $copies $split_copies]
 puts $summary [format "gate enable trees     %d nets, %d buffers" [llength $enable_nets] $enable_buffers]
 foreach mode {func shift} {
   puts $summary [format "hold repair, %-5s    %d cells for endpoints short of the margin: %d scan links, %d macro inputs, %d functional" \

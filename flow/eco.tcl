@@ -92,6 +92,73 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $base$next]
 }
 
+# A threshold flavour one step faster (RVT, LVT, SLVT), or NULL
+proc faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq {}} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$next]
+}
+
+# Setup misses whose path is SLVT but for its launch register, which
+# repair leaves alone with the other flops: the register takes the next
+# faster flavour if its output keeps guard of hold slack at FF and the
+# endpoint gains. Hold in the shift mode is checked after the pass, and a
+# swap that takes a scan link under guard there is taken back.
+proc setup_swaps {guard} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend candidates $pins
+  }
+  set swapped {}
+  foreach pins $candidates {
+    set endpoint [lindex $pins end]
+    set before [get_property $endpoint slack_max]
+    if {$before >= 0} continue
+    set launch {}
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "output"} {
+        set launch $pin
+        break
+      }
+    }
+    if {$launch eq {}} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $launch]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set faster [faster_master [$inst getMaster]]
+    if {$faster eq "NULL" || [footprint $faster] ne [footprint [$inst getMaster]]} continue
+    set original [$inst getMaster]
+    $inst swapMaster $faster
+    if {[get_property $launch slack_min] < $guard || [get_property $endpoint slack_max] <= $before} {
+      $inst swapMaster $original
+      continue
+    }
+    puts "eco: setup swap [$inst getName] [$original getName] to [$faster getName], [get_full_name $endpoint] [format %.1f $before] to [format %.1f [get_property $endpoint slack_max]] ps"
+    lappend swapped [list $inst $original [get_full_name $launch]]
+  }
+  read_sdc constraints/shift.sdc
+  set kept 0
+  foreach entry $swapped {
+    lassign $entry inst original launch
+    if {[get_property [get_pins $launch] slack_min] < $guard} {
+      puts "eco: setup swap of [$inst getName] taken back, shift hold [format %.1f [get_property [get_pins $launch] slack_min]] ps"
+      $inst swapMaster $original
+    } else {
+      incr kept
+    }
+  }
+  read_sdc constraints/func.sdc
+  return $kept
+}
+
 # One swap for each failing hold path and pass: the cell on the path,
 # launch register included, with the most setup slack at SS, if that
 # stays above guard and the endpoint gains. The paths are read out in
@@ -191,6 +258,12 @@ if {$eco_in_place} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+  # Run F's base revision missed setup by 0.1 ps on a path launched by an
+  # LVT register.
+  set setup_swap_guard 10.0   ;# ps of hold slack at FF kept at a swapped register
+  set setup_swapped [setup_swaps $setup_swap_guard]
+  puts "eco: $setup_swapped register swaps for setup"
 
   # Hold misses that routing leaves, in both modes, by slower flavours on
   # their paths: a swap keeps every wire, where a hold buffer would need a
@@ -385,6 +458,7 @@ puts $summary [format "cells removed                 %d" $removed]
 puts $summary [format "Vt swaps in place             %d" $swapped]
 puts $summary [format "swaps taken back (shape)      %d" $reverted]
 puts $summary [format "of them for hold              %d" [expr {$eco_in_place ? $hold_swapped : 0}]]
+puts $summary [format "of them registers for setup   %d" [expr {$eco_in_place ? $setup_swapped : 0}]]
 puts $summary [format "nets changed                  %d" $changed_nets]
 puts $summary [format "%-28s %10s %10s" "" routed repaired]
 foreach mode {func shift} {

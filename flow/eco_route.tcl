@@ -3,43 +3,23 @@ source [file join [file dirname [info script]] setup.tcl]
 load_checkpoint eco_placed
 set block [ord::get_db_block]
 
-# DETAILED ROUTE
-# Every signal and clock net is routed from the guides of eco.tcl's global
-# route. This build of the router cannot start from the routed database's
-# wires: with the 112,567 untouched nets kept, and their guides removed
-# so that track assignment saw only the changed nets, its first pass
-# still counted 2,182,734 violations at 30% and 5,655,651 at its end,
-# reported 21,481 nets with unvisited pins and then crashed (signal 11,
-# 26.9 GB).
-# An in-place ECO leaves no net without its wires; nothing is routed
-# then, and the routed database's markers stand.
+# NO ROUTING
+# The ECO swaps threshold flavours in place and every net keeps its
+# wires, so nothing is routed and the routed database's markers stand.
+# This build of the router cannot start from a routed database's wires
+# (runs/eco_stage.rst), and a net without wires here stops the stage.
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
-set rerouted 0
-set drc $report_dir/eco_drc.rpt
-if {$unrouted == 0} {
-  puts "eco: every net keeps its wires, no routing"
-  set drc $report_dir/$::env(ECO_INPUT)_drc.rpt
-} else {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr rerouted
-    }
-  }
-  puts "eco: $rerouted nets routed from the guides"
-
-  set_routing_layers -signal M2-$signal_top_layer -clock M5-M6
-  detailed_route -output_drc $drc -verbose 1
+if {$unrouted > 0} {
+  error "$unrouted nets have no wires after the ECO"
 }
+puts "eco: every net keeps its wires, no routing"
+set drc $report_dir/$::env(ECO_INPUT)_drc.rpt
+
 check_antennas -report_file $report_dir/eco_antennas.rpt
 global_connect
 write_db $flow_dir/eco.odb
@@ -49,7 +29,7 @@ write_db $flow_dir/eco.odb
 # parasitics.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-if {$unrouted == 0 && [file exists $flow_dir/route.spef]} {
+if {[file exists $flow_dir/route.spef]} {
   set spef $flow_dir/route.spef
 } else {
   define_process_corner -ext_model_index 0 X
@@ -84,7 +64,6 @@ if {[file exists $drc]} {
 }
 set summary [open $report_dir/eco_summary.rpt w]
 puts $summary [string trimright [exec cat $report_dir/eco_repair.rpt]]
-puts $summary [format "nets routed                   %d" $rerouted]
 puts $summary [format "router violations             %d" $markers]
 puts $summary [format "%-28s %10s" "" "after ECO"]
 foreach mode {func shift} {

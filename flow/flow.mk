@@ -71,9 +71,11 @@ $(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
 $(FLOW)/patch_route.stamp: $(FLOW)/patch_placed.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/patch_route.tcl flow/via_keepout.tcl,)
 
-# The patch stage runs between detailed routing and the ECO, as in run F;
-# PATCH=0 leaves it out, as in runs D and E.
-PATCH ?= 1
+# The patch stage (PATCH=1, run F) buffers long nets and splits clock gates
+# by their routed slew, and costs a second detailed route. The tree stage
+# now splits wide gate parts and global routing repairs long nets with
+# margin, so it is left out by default, as in runs D, E and G.
+PATCH ?= 0
 export ECO_INPUT := $(if $(filter 1,$(PATCH)),patch,route)
 $(FLOW)/eco.stamp: $(FLOW)/$(ECO_INPUT).odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl,$(ECO_INPUT))
@@ -155,10 +157,10 @@ $(FLOW)/eco_placed.odb: $(FLOW)/eco.stamp
 	$(call openroad_step,eco,flow/eco.tcl)
 	@cat $(FLOW)/reports/eco_repair.rpt
 
+# The ECO works in place, so this step routes nothing and takes no route
+# lock: under the lock it waited for the other revision's detailed route.
 $(FLOW)/eco.odb: $(FLOW)/eco_route.stamp
-	@echo "openroad flow/eco_route.tcl > $(FLOW)/eco_route.log ($(ROUTE_THREADS) threads)"
-	@THREADS=$(ROUTE_THREADS) flock $(ROUTE_LOCK) env $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl > $(FLOW)/eco_route.log 2>&1 \
-	  || { grep -E "ERROR|Error" $(FLOW)/eco_route.log | tail -5; exit 1; }
+	$(call openroad_step,eco_route,flow/eco_route.tcl)
 	@cat $(FLOW)/reports/eco_summary.rpt
 
 # Fill, then the database, the DEF and the GDS

@@ -56,6 +56,16 @@ estimate_parasitics -global_routing
 report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/global_route_timing_unrepaired.rpt
 global_route -start_incremental
+
+# DESIGN REPAIR
+# Long nets read up to 1.6 times their slew here once routed: in run E,
+# four nets at 240 to 305 ps on this estimate went over the 320 ps limit
+# after detailed routing. Repair therefore works to 35% under the limit.
+# The test enables are freed, as at the tree.
+unset_case_analysis [get_ports {test_se test_mode}]
+repair_design -slew_margin 35 -cap_margin 20
+read_sdc constraints/func.sdc
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
