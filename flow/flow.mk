@@ -62,7 +62,10 @@ $(FLOW)/cts.stamp: $(FLOW)/scan.odb FORCE
 $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route.tcl,)
 
-$(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
+$(FLOW)/grt_repair.stamp: $(FLOW)/grt.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route_repair.tcl,)
+
+$(FLOW)/route.stamp: $(FLOW)/grt_repair.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl,)
 
 $(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
@@ -126,6 +129,11 @@ $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 $(FLOW)/grt.odb: $(FLOW)/grt.stamp
 	$(call openroad_step,global_route,flow/global_route.tcl)
 	@cat $(FLOW)/reports/global_route_summary.rpt
+
+# Design and setup repair again, on the final global routes
+$(FLOW)/grt_repair.odb: $(FLOW)/grt_repair.stamp
+	$(call openroad_step,global_route_repair,flow/global_route_repair.tcl)
+	@cat $(FLOW)/reports/global_route_repair_summary.rpt
 
 # Detailed routing is most of the build, and runs on its own with more
 # threads; the count is pinned, so that runs repeat.

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint grt
+load_checkpoint grt_repair
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
-  error "grt.odb holds no global routes"
+  error "grt_repair.odb holds no global routes"
 }
 
 # DETAILED ROUTE

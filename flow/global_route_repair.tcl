@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_checkpoint grt
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_parasitics
+set_propagated_clock [all_clocks]
+
+# Layer capacitance as at global routing (global_route.tcl)
+foreach {layer resistance capacitance} {
+  M2 4.62311E-02 2.1222E-01
+  M3 3.63251E-02 1.7705E-01
+  M4 2.03083E-02 2.1785E-01
+  M5 1.93005E-02 1.9733E-01
+  M6 1.18619E-02 2.0257E-01
+  M7 1.25311E-02 1.6908E-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal M2-$signal_top_layer -clock M5-M6
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-$signal_top_layer 0.15
+
+proc report_value {command} {
+  sta::redirect_string_begin
+  uplevel 1 $command
+  return [lindex [string trim [sta::redirect_string_end]] end]
+}
+
+# SECOND REPAIR
+# Global routing repairs setup and then hold on its first routes, and
+# rerouting the repaired nets at its end undoes much of it. On run E's tree
+# a probe read -4.4 ps after setup repair, -45.0 ps after hold repair and
+# -105.5 ps on the final routes; run G's base revision ended that stage at
+# -218.6 ps, on a one-load net whose AND4x1 saw 27 fF and a 308 ps edge.
+# Design and setup repair therefore run again here, on the final global
+# routes and for every failing endpoint. Hold is left to the ECO's swaps,
+# since hold repair cost the first pass 40 ps of setup.
+estimate_parasitics -global_routing
+set before_setup [report_value {report_worst_slack -max -digits 1}]
+set before_tns [report_value {report_tns -max -digits 1}]
+set before_hold [report_value {report_worst_slack -min -digits 1}]
+report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $report_dir/global_route_repair_before.rpt
+
+global_route -start_incremental
+unset_case_analysis [get_ports {test_se test_mode}]
+repair_design -slew_margin 35 -cap_margin 20
+read_sdc constraints/func.sdc
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+detailed_placement
+check_placement
+
+set congestion $report_dir/global_route_repair_congestion.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [llength [regexp -all -inline {violation type:} [exec cat $congestion]]]
+}
+if {$overflow > 0} {
+  write_db $flow_dir/grt_repair_overflow.odb
+  error "global route after the second repair left $overflow overflowing gcells, see $congestion"
+}
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/global_route_repair_antennas.rpt
+global_connect
+write_db $flow_dir/grt_repair.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+set timing $report_dir/global_route_repair_timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $timing
+set summary [open $report_dir/global_route_repair_summary.rpt w]
+puts $summary [format "%-22s %10s %10s" "" before after]
+puts $summary [format "%-22s %10s %10s" "setup WNS, SS" $before_setup [report_value {report_worst_slack -max -digits 1}]]
+puts $summary [format "%-22s %10s %10s" "setup TNS, SS" $before_tns [report_value {report_tns -max -digits 1}]]
+puts $summary [format "%-22s %10s %10s" "hold WNS, FF" $before_hold [report_value {report_worst_slack -min -digits 1}]]
+puts $summary [format "overflowing gcells     %d" $overflow]
+close $summary
