@@ -38,6 +38,12 @@ proc report_value {command} {
 # Design and setup repair therefore run again here, on the final global
 # routes and for every failing endpoint. Hold is left to the ECO's swaps,
 # since hold repair cost the first pass 40 ps of setup.
+# Each round's reroute again leaves some nets longer than repair saw: a
+# single round left the final revision at -128.6 ps, behind a gate enable
+# rerouted to 74 fF. Rounds repeat while setup misses by more than
+# round_target and the last round gained.
+set rounds 4
+set round_target -5.0   ;# ps
 estimate_parasitics -global_routing
 set before_setup [report_value {report_worst_slack -max -digits 1}]
 set before_tns [report_value {report_tns -max -digits 1}]
@@ -45,24 +51,34 @@ set before_hold [report_value {report_worst_slack -min -digits 1}]
 report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/global_route_repair_before.rpt
 
-global_route -start_incremental
-unset_case_analysis [get_ports {test_se test_mode}]
-repair_design -slew_margin 35 -cap_margin 20
-read_sdc constraints/func.sdc
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
-detailed_placement
-check_placement
-
 set congestion $report_dir/global_route_repair_congestion.rpt
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-set overflow 0
-if {[file exists $congestion]} {
-  set overflow [llength [regexp -all -inline {violation type:} [exec cat $congestion]]]
-}
-if {$overflow > 0} {
-  write_db $flow_dir/grt_repair_overflow.odb
-  error "global route after the second repair left $overflow overflowing gcells, see $congestion"
+set worst $before_setup
+set round_log {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {test_se test_mode}]
+  repair_design -slew_margin 35 -cap_margin 20
+  read_sdc constraints/func.sdc
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+  detailed_placement
+  check_placement
+
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set overflow [llength [regexp -all -inline {violation type:} [exec cat $congestion]]]
+  }
+  if {$overflow > 0} {
+    write_db $flow_dir/grt_repair_overflow.odb
+    error "global route after repair round $round left $overflow overflowing gcells, see $congestion"
+  }
+  estimate_parasitics -global_routing
+  set slack [report_value {report_worst_slack -max -digits 1}]
+  lappend round_log [format "round %d: setup WNS %s ps, TNS %s ps" $round $slack [report_value {report_tns -max -digits 1}]]
+  puts [lindex $round_log end]
+  if {$slack >= $round_target || $slack <= $worst} break
+  set worst $slack
 }
 
 # ANTENNAS
@@ -82,4 +98,5 @@ puts $summary [format "%-22s %10s %10s" "setup WNS, SS" $before_setup [report_va
 puts $summary [format "%-22s %10s %10s" "setup TNS, SS" $before_tns [report_value {report_tns -max -digits 1}]]
 puts $summary [format "%-22s %10s %10s" "hold WNS, FF" $before_hold [report_value {report_worst_slack -min -digits 1}]]
 puts $summary [format "overflowing gcells     %d" $overflow]
+puts $summary [join $round_log \n]
 close $summary
