@@ -66,7 +66,7 @@ $(FLOW)/grt_repair.stamp: $(FLOW)/grt.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route_repair.tcl,)
 
 $(FLOW)/route.stamp: $(FLOW)/grt_repair.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl,)
+	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl flow/via_keepout.tcl,)
 
 $(FLOW)/patch.stamp: $(FLOW)/route.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/patch.tcl scripts/spef_drop_nets.py,)

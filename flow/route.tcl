@@ -9,6 +9,8 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The thread count is pinned by setup.tcl, so that runs repeat.
 set_routing_layers -signal M2-$signal_top_layer -clock M5-M6
+source [file join [file dirname [info script]] via_keepout.tcl]
+set keepout [via_keepout_create ICG*]
 set drc $report_dir/route_drc.rpt
 detailed_route \
   -output_drc $drc \
@@ -25,6 +27,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     -output_drc $drc \
     -verbose 1
 }
+via_keepout_destroy $keepout
 check_antennas -report_file $report_dir/route_antennas.rpt
 global_connect
 write_db $flow_dir/route.odb
