@@ -330,3 +330,19 @@ give.
      - 0
      - 0
      - 53.2%
+   * - `fifth_pass <fifth_pass.rst>`_, run G, base revision, commit c38b9ec from run E's scan database
+     - tree with second copies for wide gate parts, global route, second repair, own estimate
+     - -22.4
+     - -37
+     - +3.4
+     - 0
+     - 323 after 17 iterations (stopped)
+     - --
+   * - `fifth_pass <fifth_pass.rst>`_, run G, final revision, commit 66b44d9 from run E's scan database
+     - tree with second copies for wide gate parts, global route, second repair in three rounds, own estimate
+     - +0.3
+     - 0
+     - +3.3
+     - 0
+     - --
+     - --

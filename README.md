@@ -8,7 +8,9 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run F.
 
-**Status: not signed off.** Run F (runs/fourth_pass.rst) took both revisions from run E's routed databases through the patch stage (leaf buffers under spread clock gates, buffers on long nets, hold repair), a full detailed route with V1 keep-outs around the clock gates, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed three items by small margins: setup by 0.114 ps on one clock-gate enable, hold by 3.8 ps on one scan link (met at +1.7 ps once the ECO's new hold swap was applied, read by sign-off's `slack` alone), and slew on one pin (0.359 ns against 0.32). Its clock-pin slew at TT, drc, rtl and routing now pass. Our own clock tree check fails at SS (361.9 ps of insertion delay, 97.8 ps of skew), since the leaf buffers were added after the tree and are not balanced. The final revision's complete sign-off run on run F passed every check that had ended, among them `slack`, `electrical`, `drc`, `lvs`, `rtl`, `equiv`, `ir`, `sdc`, `constrained` and `exceptions`, and failed only `clocks`, on one clock pin at TT (66.847 ps against 60) below a leaf buffer; `routing`, `goals` and `record` had not ended when this was written (runs/fourth_pass.rst). Release 1.0 has not been made.
+**Status: not signed off.** The figures below are still those of run F (runs/fourth_pass.rst), which took both revisions from run E's routed databases through the patch stage, a full detailed route with V1 keep-outs, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed setup by 0.114 ps, hold by 3.8 ps and slew on one pin. The ECO now also gives the launch register of such a setup path, and the cells of a failing hold path, another threshold flavour. Applied to run F's patched database, it reads +0.3 ps of setup and +1.7 ps of hold on our own extraction. The final revision's complete sign-off run on run F failed only `clocks`, on one clock pin at TT below a leaf buffer. Our own clock tree check fails at SS on both revisions, since run F's leaf buffers are added after the tree.
+
+Run G (runs/fifth_pass.rst) moved the patch stage's repairs ahead of detailed routing: second gate copies for wide clock-gate parts right after the tree, design repair at global routing with a 35% slew margin, and a new stage that repairs setup again on the final global routes (base revision -218.6 to -22.4 ps, final revision -227.1 to +0.3 ps). Its base revision's detailed route did not converge (323 markers after 17 iterations, in the densest cluster of clock gates, where 65 of the second copies landed) and was stopped, so run G has no routed database and no sign-off figure. The flow on main is run G's, which has not yet produced a routed database. Release 1.0 has not been made.
 
 ## Targets
 
@@ -47,7 +49,7 @@ Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
 - RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions. The one survivor of sign-off's mutant draw on the final revision (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with setup and hold repair on parasitics fitted to extraction, detailed route, the patch stage on the routed extraction (leaf buffers under spread clock gates, buffers on long nets, hold repair) with a full detailed route and V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction), fill, DEF and GDS.
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The patch stage of run F (leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route) is kept behind `PATCH=1`. Run F's flow reached GDS on both revisions; the flow as it stands on main has not (see Open).
 - Both revisions routed with no router violation in run F, each in the frozen outline. Scan shift through every chain, the four-state run, utilization and SLVT share pass on both final databases.
 - The cause of the V1.S.2 markers: router V1s 18 to 22 nm from the clock gates' own V1s. With the keep-outs, sign-off's `drc` passes on the base revision and no marker is left in a run of the V1 rules over its whole GDS (runs/fourth_pass.rst).
 - The base revision's complete sign-off run on run F: 25 checks pass, among them `rtl` on the final netlist, `drc`, `lvs`, `routing`, `ir`, `power`, `gatesim`, `sdc`, `constrained`, `exceptions` and `goals`, and `clocks` apart from two stale pending rows (runs/fourth_pass.rst).
@@ -56,11 +58,12 @@ Closed:
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
-- SIGNOFF PASS on the base revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- Base revision, run F: setup -0.114 ps on one clock-gate enable whose path is SLVT throughout apart from its LVT launch register (a setup swap of that register in the ECO is the next step), hold -3.784 ps on one scan link into a register below a leaf buffer in the complete run (with the ECO's hold swap of commit 3fbe361, sign-off's `slack` alone reads +1.7 ps, and the hold rows are gone from signoff/pending), and slew on one pin of a one-load net (0.359 ns; the patch stage of commit 3c6c638 buffers such nets, not yet run).
-- Clock tree at SS on our own check: the leaf buffers that mend clock-pin slew are added after the tree, so their registers come last (base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew). They belong in the tree stage, where the builder balances them. A trial tree with small parts held to 45 um, in place of 60, made 73 more gate copies and read 8 ps more insertion delay on placement parasitics; it has not been routed.
-- Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60); the leaf buffers' nets were placed by the patch stage's estimate. Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
-- `make signoff` end to end: not timed in one run. In run E, from a clean checkout with nothing else on the machine, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads); run F's patch stage adds about 15 minutes, its full detailed route about 50 and the ECO 15 for each revision, and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F with other work beside it. The whole run should take about 6 h 30 min, which has not been measured.
+- SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
+- The flow on main has not produced a routed database. Run G's base revision stopped in detailed routing with 323 markers in the tag sets' cluster of clock gates, where the second copies for wide gate parts crowd it (runs/fifth_pass.rst). Moving each copy up to 10 um toward its registers left as many gates in the cluster (a trial tree stage). The next attempt takes area or pins out of it: a smaller master for the second copies, or placement padding around the gates.
+- Base revision, run F: setup -0.114 ps on one clock-gate enable launched by an LVT register, and slew on one pin of a one-load net (0.359 ns). The ECO's setup swap mends the first on our own extraction; global routing's design repair at 35% margin is meant for the second. Neither has been through a complete sign-off run.
+- Clock tree at SS on our own check (run F): base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew, since run F's leaf buffers come after the tree. Run G builds the tree as run E did (309.4 ps and 45.1 ps on placement parasitics) and splits wide gate parts after it; three trials that split them before the tree made it 7 to 24 ps later.
+- Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60). Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
+- `make signoff` end to end: not timed in one run. In run E, from a clean checkout, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F. With the patch stage left out, the run should take about 5 h 30 min, which has not been measured; run G's base revision spent 2 h 29 min in detailed routing without converging.
 - Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
 
 ## Tools
