@@ -170,6 +170,23 @@ patched database (a scratch run of the ECO alone):
    func hold WNS, FF               -4.1        1.7
    shift hold WNS, FF               8.0        8.0
 
+The ECO's database then went through the final stage, and sign-off read
+it with ``slack`` and ``electrical`` alone (``--only``, 33 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 1987 s
+           fail pending/setup/func/SS: nothing fails under the pending row etawah_ha:slack:setup/func/SS: remove the row
+   OPEN  electrical   7 of 13 items passed, 1982 s
+           fail slew/func/SS: 1 pins over; worst _105839_/A 0.3591 ns (at most 0.32)
+   figures: period_ns=1.176 setup_slack_ns=0.000273 hold_slack_ns=0.0017
+
+Setup and hold are met in both modes on run F's base revision with this
+ECO (+0.273 ps and +1.7 ps), and the setup row is gone from
+signoff/pending. The one-load net stays over the slew limit, since this
+database has run F's patch stage; global routing's design repair at 35%
+margin is meant to catch such nets before detailed routing.
+
 Detailed routing
 ----------------
 

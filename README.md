@@ -8,18 +8,18 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run F.
 
-**Status: not signed off.** The figures below are still those of run F (runs/fourth_pass.rst), which took both revisions from run E's routed databases through the patch stage, a full detailed route with V1 keep-outs, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed setup by 0.114 ps, hold by 3.8 ps and slew on one pin. The ECO now also gives the launch register of such a setup path, and the cells of a failing hold path, another threshold flavour. Applied to run F's patched database, it reads +0.3 ps of setup and +1.7 ps of hold on our own extraction. The final revision's complete sign-off run on run F failed only `clocks`, on one clock pin at TT below a leaf buffer. Our own clock tree check fails at SS on both revisions, since run F's leaf buffers are added after the tree.
+**Status: not signed off.** The figures below are still those of run F (runs/fourth_pass.rst), which took both revisions from run E's routed databases through the patch stage, a full detailed route with V1 keep-outs, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed setup by 0.114 ps, hold by 3.8 ps and slew on one pin. The ECO now also gives the launch register of such a setup path, and the cells of a failing hold path, another threshold flavour. Applied to run F's patched database, sign-off's `slack` check alone reads +0.273 ps of setup and +1.7 ps of hold, and its `electrical` check still the one slew pin. The final revision's complete sign-off run on run F failed only `clocks`, on one clock pin at TT below a leaf buffer. Our own clock tree check fails at SS on both revisions, since run F's leaf buffers are added after the tree.
 
 Run G (runs/fifth_pass.rst) moved the patch stage's repairs ahead of detailed routing: second gate copies for wide clock-gate parts right after the tree, design repair at global routing with a 35% slew margin, and a new stage that repairs setup again on the final global routes (base revision -218.6 to -22.4 ps, final revision -227.1 to +0.3 ps). Its base revision's detailed route did not converge (323 markers after 17 iterations, in the densest cluster of clock gates, where 65 of the second copies landed) and was stopped, so run G has no routed database and no sign-off figure. The flow on main is run G's, which has not yet produced a routed database. Release 1.0 has not been made.
 
 ## Targets
 
-Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them; sign-off's bench, coverage and mutant figures of run F are from the same bench, before the drain case of commit d8bf9e3. Run F's layout figures start from run E's routed databases (a clean checkout of commit 0a22b3c, whose stages through detailed routing are unchanged since). The base revision's patch stage, patch route, ECO and final stage are from commit 7ef477e, the final revision's from commit 3fbe361. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
+Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them; sign-off's bench, coverage and mutant figures of run F are from the same bench, before the drain case of commit d8bf9e3. Run F's layout figures start from run E's routed databases (a clean checkout of commit 0a22b3c, whose stages through detailed routing are unchanged since). The base revision's patch stage, patch route, ECO and final stage are from commit 7ef477e, the final revision's from commit 3fbe361. The base revision's setup and hold figures marked with commit 9afe54c come from that commit's ECO run again on run F's patched database (runs/fifth_pass.rst). Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | not met: -0.114 ps on 1 endpoint in `func` (run F, sign-off); met in `shift` | met in both modes (run F, sign-off `slack`, 39 of 39 items); +0.7 ps own extraction |
-| hold at FF | 0 ps | met: +1.7 ps in both modes with the ECO's hold swap of commit 3fbe361 (run F, sign-off `slack` alone); -3.784 ps on 1 endpoint in run F's complete run (ECO of commit 7ef477e) | met in both modes (run F, sign-off `slack`); +3.8 ps `func`, +6.8 ps `shift` own extraction |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.273 ps with the ECO of commit 9afe54c on run F (sign-off `slack` alone); -0.114 ps on 1 endpoint in run F's complete run | met in both modes (run F, sign-off `slack`, 39 of 39 items); +0.7 ps own extraction |
+| hold at FF | 0 ps | met: +1.7 ps in both modes with the ECO's swaps (commits 3fbe361 and 9afe54c on run F, sign-off `slack` alone); -3.784 ps on 1 endpoint in run F's complete run (ECO of commit 7ef477e) | met in both modes (run F, sign-off `slack`); +3.8 ps `func`, +6.8 ps `shift` own extraction |
 | slew | at most 0.32 ns | not met: 0.359 ns on 1 pin at SS (run F, sign-off) | met (run F, sign-off `electrical`) |
 | AHB clock | 5.0 ns | met (run F, sign-off `slack`) | met (run F, sign-off `slack`) |
 | clock insertion delay | at most 350 ps | not met: 361.9 ps at SS, 259.7 ps at FF (run F, own extraction) | 338.8 ps at SS, 241.9 ps at FF (run F, own extraction) |
@@ -60,7 +60,7 @@ Closed:
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
 - The flow on main has not produced a routed database. Run G's base revision stopped in detailed routing with 323 markers in the tag sets' cluster of clock gates, where the second copies for wide gate parts crowd it (runs/fifth_pass.rst). Moving each copy up to 10 um toward its registers left as many gates in the cluster (a trial tree stage). The next attempt takes area or pins out of it: a smaller master for the second copies, or placement padding around the gates.
-- Base revision, run F: setup -0.114 ps on one clock-gate enable launched by an LVT register, and slew on one pin of a one-load net (0.359 ns). The ECO's setup swap mends the first on our own extraction; global routing's design repair at 35% margin is meant for the second. Neither has been through a complete sign-off run.
+- Base revision, run F: slew on one pin of a one-load net (0.359 ns), which global routing's design repair at 35% margin is meant to catch before detailed routing (not yet through routing). Its setup miss is mended by the ECO's register swap (+0.273 ps in sign-off's `slack` alone), but no complete sign-off run has read that database.
 - Clock tree at SS on our own check (run F): base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew, since run F's leaf buffers come after the tree. Run G builds the tree as run E did (309.4 ps and 45.1 ps on placement parasitics) and splits wide gate parts after it; three trials that split them before the tree made it 7 to 24 ps later.
 - Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60). Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
 - `make signoff` end to end: not timed in one run. In run E, from a clean checkout, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F. With the patch stage left out, the run should take about 5 h 30 min, which has not been measured; run G's base revision spent 2 h 29 min in detailed routing without converging.
