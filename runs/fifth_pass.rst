@@ -259,11 +259,40 @@ registers lie there too:
      - 496
      - 80
 
-The next attempt has to take area or pins out of the cluster rather than
-move the copies: a smaller master for a second copy, which drives three
-or four registers (``ICGx4`` is 1.134 um wide against 2.592 um for
-``ICGx8DC``), or placement padding around the gates there. Neither has
-been tried.
+The cluster is the most crowded part of the die. Standard cells (taps
+left out) cover 86.1% of the 60 x 40 um box and 94.9% of the 20 x 10 um
+spot in run E's tree stage, against 53% over the whole core, and the
+second copies took that to 87.7% and 96.1%. A second trial gave each
+second copy an ``ICGx4`` (1.134 um wide, against 2.592 um for
+``ICGx8DC``), which drives its three or four registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage (placement)
+     - cells in the cluster
+     - in the spot
+     - setup WNS
+     - insertion / skew at SS
+   * - run E
+     - 86.1%
+     - 94.9%
+     - -15.8 ps
+     - 309.4 / 45.1 ps
+   * - run G, ``ICGx8DC`` second copies
+     - 87.7%
+     - 96.1%
+     - -9.9 ps
+     - 309.4 / 45.1 ps
+   * - trial, ``ICGx4`` second copies
+     - 86.7%
+     - 95.5%
+     - -6.4 ps
+     - 309.4 / 45.1 ps
+
+This trial has not been routed. Lower density in the tag sets at
+placement (padding or a lower target there) would address the cause for
+any tree, and has not been tried either.
 
 Second repair on the final revision
 -----------------------------------

@@ -59,7 +59,7 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- The flow on main has not produced a routed database. Run G's base revision stopped in detailed routing with 323 markers in the tag sets' cluster of clock gates, where the second copies for wide gate parts crowd it (runs/fifth_pass.rst). Moving each copy up to 10 um toward its registers left as many gates in the cluster (a trial tree stage). The next attempt takes area or pins out of it: a smaller master for the second copies, or placement padding around the gates.
+- The flow on main has not produced a routed database. Run G's base revision stopped in detailed routing with 323 markers in the tag sets' cluster of clock gates, where the second copies for wide gate parts crowd it (runs/fifth_pass.rst). Cells cover 96.1% of the worst 20 x 10 um spot there, against 94.9% in run E. Moving each copy up to 10 um toward its registers left as many gates in the cluster; an `ICGx4` for the second copies took the spot to 95.5% (trial tree stages, not routed). Lower placement density in the tag sets is the next step.
 - Base revision, run F: slew on one pin of a one-load net (0.359 ns), which global routing's design repair at 35% margin is meant to catch before detailed routing (not yet through routing). Its setup miss is mended by the ECO's register swap (+0.273 ps in sign-off's `slack` alone), but no complete sign-off run has read that database.
 - Clock tree at SS on our own check (run F): base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew, since run F's leaf buffers come after the tree. Run G builds the tree as run E did (309.4 ps and 45.1 ps on placement parasitics) and splits wide gate parts after it; three trials that split them before the tree made it 7 to 24 ps later.
 - Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60). Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
