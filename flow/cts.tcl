@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] density.tcl]
 
 load_checkpoint scan
 read_sdc constraints/func.sdc
@@ -66,6 +67,42 @@ proc split_group {iterms} {
   return [concat [split_group $first] [split_group $second]]
 }
 
+# GATE SIZE
+# Each copy is sized for its load: its registers' clock pins and a leaf
+# wire of half again their half perimeter. ICGx4 and ICGx5 present under
+# half of ICGx8DC's clock pin capacitance (2.2 fF against 5.9) and take
+# under half its width (1.13 and 1.19 um against 2.59); at SS their edge
+# reaches about 45 ps at the loads below, against sign-off's 60 ps at TT.
+# With ICGx8DC throughout, gates and their copies took a fifth of the rows
+# in the tag sets' densest windows (run G).
+set gate_sizes {{16.0 ICGx4} {20.0 ICGx5}}   ;# fF: the size that serves up to that load
+set leaf_wire_cap 0.20                       ;# fF/um
+set register_clock_cap 0.46                  ;# fF, SDFHx1 at SS
+
+proc gate_load {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {[llength $iterms] * $::register_clock_cap + 1.5 * $perimeter * $::leaf_wire_cap}]
+}
+
+proc gate_master_for {iterms} {
+  set load [gate_load $iterms]
+  foreach size $::gate_sizes {
+    lassign $size limit name
+    if {$load <= $limit} {
+      return [[ord::get_db] findMaster ${name}_ASAP7_75t_$::clock_vt]
+    }
+  }
+  return $::gate_master
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -73,6 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set gate_size_count [dict create]
 foreach gate $gates {
   $gate swapMaster $gate_master
   set output [[$gate findITerm GCLK] getNet]
@@ -143,6 +181,8 @@ foreach gate $gates {
         incr x $sink_x
         incr y $sink_y
       }
+      $copy swapMaster [gate_master_for $iterms]
+      dict incr gate_size_count [[$copy getMaster] getName]
       $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
       $copy setPlacementStatus PLACED
       incr part
@@ -150,6 +190,7 @@ foreach gate $gates {
   }
 }
 puts "clock gates: $copies copies"
+puts "clock gate sizes: $gate_size_count"
 
 # GATE ENABLE TREES
 # Every copy of a gate takes its enable and test enable from the one
@@ -385,7 +426,8 @@ foreach gate [$block getInsts] {
   if {max($width, $height) <= $split_span * $dbu} continue
 
   set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  set half [expr {[llength $points] / 2}]
+  set copy [odb::dbInst_create $block [gate_master_for [lmap point [lrange $points $half end] {lindex $point 2}]] [$gate getName]_split]
   set net [odb::dbNet_create $block [$output getName]_split]
   $net setSigType CLOCK
   foreach pin {CLK ENA SE} {
@@ -395,11 +437,12 @@ foreach gate [$block getInsts] {
     }
   }
   [$copy findITerm GCLK] connect $net
-  foreach point [lrange $points [expr {[llength $points] / 2}] end] {
+  foreach point [lrange $points $half end] {
     set iterm [lindex $point 2]
     $iterm disconnect
     $iterm connect $net
   }
+  $gate swapMaster [gate_master_for [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]]
   $copy setLocation {*}[$gate getLocation]
   $copy setPlacementStatus PLACED
   incr split_copies
@@ -505,6 +548,7 @@ puts [format "scan chains reordered: %d links across leaf nets, %.0f um between 
 
 # Clock buffers join the supplies before legalization.
 global_connect
+pad_dense_windows
 detailed_placement
 estimate_parasitics -placement
 
@@ -565,6 +609,7 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_added(shift) [expr {[hold_cells] - $hold_start - $hold_added(func)}]
 
 read_sdc constraints/func.sdc
+pad_dense_windows
 detailed_placement
 check_placement
 
