@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] density.tcl]
 
 load_checkpoint scan
 read_sdc constraints/func.sdc
@@ -548,7 +547,6 @@ puts [format "scan chains reordered: %d links across leaf nets, %.0f um between 
 
 # Clock buffers join the supplies before legalization.
 global_connect
-pad_dense_windows
 detailed_placement
 estimate_parasitics -placement
 
@@ -609,7 +607,6 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_added(shift) [expr {[hold_cells] - $hold_start - $hold_added(func)}]
 
 read_sdc constraints/func.sdc
-pad_dense_windows
 detailed_placement
 check_placement
 

@@ -57,13 +57,13 @@ $(FLOW)/scan.stamp: $(FLOW)/place.odb FORCE
 	$(call stamp,$< $(FLOW)/scan_map.tsv $(FLOW_SETUP) $(SDC_FILES) flow/scan.tcl,)
 
 $(FLOW)/cts.stamp: $(FLOW)/scan.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl flow/density.tcl,$(VT_LIST))
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl,$(VT_LIST))
 
 $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route.tcl flow/density.tcl,)
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route.tcl,)
 
 $(FLOW)/grt_repair.stamp: $(FLOW)/grt.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route_repair.tcl flow/density.tcl,)
+	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_route_repair.tcl,)
 
 $(FLOW)/route.stamp: $(FLOW)/grt_repair.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl flow/via_keepout.tcl,)

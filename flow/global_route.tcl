@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] density.tcl]
 
 load_checkpoint cts
 set ::clock_tree_built 1
@@ -75,7 +74,6 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/func.sdc
-pad_dense_windows
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

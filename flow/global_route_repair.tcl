@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] density.tcl]
 
 load_checkpoint grt
 set ::clock_tree_built 1
@@ -61,7 +60,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin 35 -cap_margin 20
   read_sdc constraints/func.sdc
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
-  pad_dense_windows
   detailed_placement
   check_placement
 
