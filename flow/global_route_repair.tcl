@@ -41,7 +41,9 @@ proc report_value {command} {
 # Each round's reroute again leaves some nets longer than repair saw: a
 # single round left the final revision at -128.6 ps, behind a gate enable
 # rerouted to 74 fF. Rounds repeat while setup misses by more than
-# round_target and the last round gained.
+# round_target and the last round gained. A route already within
+# round_target gets no round: the final revision's first global route read
+# -2.5 ps, and a round took it to -17.0 ps (run I).
 set rounds 4
 set round_target -5.0   ;# ps
 estimate_parasitics -global_routing
@@ -54,7 +56,8 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -
 set congestion $report_dir/global_route_repair_congestion.rpt
 set worst $before_setup
 set round_log {}
-for {set round 1} {$round <= $rounds} {incr round} {
+set overflow 0
+for {set round 1} {$round <= $rounds && $before_setup < $round_target} {incr round} {
   global_route -start_incremental
   unset_case_analysis [get_ports {test_se test_mode}]
   repair_design -slew_margin 35 -cap_margin 20
