@@ -346,3 +346,19 @@ give.
      - 0
      - --
      - --
+   * - `sixth_pass <sixth_pass.rst>`_, run H, base revision, commit 010dac8 from run E's scan database
+     - gate sizes and dense-window padding, global route, second repair, own estimate
+     - -4.9
+     - -7.6
+     - +1.9
+     - 0
+     - 7,035 after 9 iterations (stopped)
+     - --
+   * - `seventh_pass <seventh_pass.rst>`_, run I, base revision, commits 2d66f35 and 7663325 from synthesis
+     - gate sizes, global route, second repair, detailed route, ECO in place, own extraction
+     - +0.3
+     - 0
+     - +0.2
+     - 0
+     - 0 after 6 iterations
+     - 52.3%

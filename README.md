@@ -10,7 +10,9 @@ The picture is the final revision's final database from run F.
 
 **Status: not signed off.** The figures below are still those of run F (runs/fourth_pass.rst), which took both revisions from run E's routed databases through the patch stage, a full detailed route with V1 keep-outs, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed setup by 0.114 ps, hold by 3.8 ps and slew on one pin. The ECO now also gives the launch register of such a setup path, and the cells of a failing hold path, another threshold flavour. Applied to run F's patched database, sign-off's `slack` check alone reads +0.273 ps of setup and +1.7 ps of hold, and its `electrical` check still the one slew pin. The final revision's complete sign-off run on run F failed only `clocks`, on one clock pin at TT below a leaf buffer. Our own clock tree check fails at SS on both revisions, since run F's leaf buffers are added after the tree.
 
-Run G (runs/fifth_pass.rst) moved the patch stage's repairs ahead of detailed routing: second gate copies for wide clock-gate parts right after the tree, design repair at global routing with a 35% slew margin, and a new stage that repairs setup again on the final global routes (base revision -218.6 to -22.4 ps, final revision -227.1 to +0.3 ps). Its base revision's detailed route did not converge (323 markers after 17 iterations, in the densest cluster of clock gates, where 65 of the second copies landed) and was stopped, so run G has no routed database and no sign-off figure. The flow on main is run G's, which has not yet produced a routed database. Release 1.0 has not been made.
+Run G (runs/fifth_pass.rst) moved the patch stage's repairs ahead of detailed routing: second gate copies for wide clock-gate parts right after the tree, design repair at global routing with a 35% slew margin, and a stage that repairs setup again on the final global routes. Its base revision's detailed route did not converge. Run H (runs/sixth_pass.rst) sized each gate copy for its load and padded dense windows; the padding made routing worse and was removed (commit 2d66f35).
+
+Run I (runs/seventh_pass.rst) built the base revision from synthesis in an empty build folder on the flow of commits 2d66f35 and 7663325, which is the flow on main: detailed routing converged to 0 markers after 6 iterations (1 h 25 min at 8 threads), the ECO left +0.3 ps of setup and +0.2 ps of hold on our own extraction, and our own checks pass on its final database, the clock tree among them (332.3 ps and 71.3 ps at SS). Its complete sign-off run had passed 7 checks when the session ended, before any timing or layout check reported, so run I has no sign-off verdict. The final revision of run I was in detailed routing. Release 1.0 has not been made.
 
 ## Targets
 
@@ -49,7 +51,7 @@ Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
 - RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions. The one survivor of sign-off's mutant draw on the final revision (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The patch stage of run F (leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route) is kept behind `PATCH=1`. Run F's flow reached GDS on both revisions; the flow as it stands on main has not (see Open).
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The patch stage of run F (leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route) is kept behind `PATCH=1`. Run F's flow reached GDS on both revisions; the flow on main reached GDS on the base revision in run I.
 - Both revisions routed with no router violation in run F, each in the frozen outline. Scan shift through every chain, the four-state run, utilization and SLVT share pass on both final databases.
 - The cause of the V1.S.2 markers: router V1s 18 to 22 nm from the clock gates' own V1s. With the keep-outs, sign-off's `drc` passes on the base revision and no marker is left in a run of the V1 rules over its whole GDS (runs/fourth_pass.rst).
 - The base revision's complete sign-off run on run F: 25 checks pass, among them `rtl` on the final netlist, `drc`, `lvs`, `routing`, `ir`, `power`, `gatesim`, `sdc`, `constrained`, `exceptions` and `goals`, and `clocks` apart from two stale pending rows (runs/fourth_pass.rst).
@@ -59,12 +61,12 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- The flow on main has not produced a routed database. Run G's base revision stopped in detailed routing with 323 markers in the tag sets' cluster of clock gates, where the second copies for wide gate parts crowd it (runs/fifth_pass.rst). Cells cover 96.1% of the worst 20 x 10 um spot there, against 94.9% in run E. Moving each copy up to 10 um toward its registers left as many gates in the cluster; an `ICGx4` for the second copies took the spot to 95.5% (trial tree stages, not routed). Lower placement density in the tag sets is the next step.
+- Run I's base revision is routed on the flow of main with no router violation and our own checks passing; its complete sign-off run did not end (runs/seventh_pass.rst). Run I's final revision was not routed to the end. The sign-off figures in the table are still run F's.
 - Base revision, run F: slew on one pin of a one-load net (0.359 ns), which global routing's design repair at 35% margin is meant to catch before detailed routing (not yet through routing). Its setup miss is mended by the ECO's register swap (+0.273 ps in sign-off's `slack` alone), but no complete sign-off run has read that database.
-- Clock tree at SS on our own check (run F): base revision 361.9 ps of insertion delay and 97.8 ps of skew, final revision 82.2 ps of skew, since run F's leaf buffers come after the tree. Run G builds the tree as run E did (309.4 ps and 45.1 ps on placement parasitics) and splits wide gate parts after it; three trials that split them before the tree made it 7 to 24 ps later.
+- Clock tree at SS on our own check: run F's final databases fail it (base revision 361.9 ps and 97.8 ps, final revision 82.2 ps of skew), since run F's leaf buffers come after the tree. Run I's base revision passes it at SS (332.3 ps, 71.3 ps) and FF (247.0 ps, 64.9 ps) on its final database; the final revision of run I has no final database yet.
 - Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60). Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
 - `make signoff` end to end: not timed in one run. In run E, from a clean checkout, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F. With the patch stage left out, the run should take about 5 h 30 min, which has not been measured; run G's base revision spent 2 h 29 min in detailed routing without converging.
-- Hold cells: the tree and its repair still add about 10,300 cells in `func`, most of them on scan links across leaf nets.
+- Hold cells: the tree and its repair add 9,796 cells in `func` on the base revision of run I (7,518 for scan links across leaf nets).
 
 ## Tools
 
