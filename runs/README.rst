@@ -362,3 +362,11 @@ give.
      - 0
      - 0 after 6 iterations
      - 52.3%
+   * - `eighth_pass <eighth_pass.rst>`_, run J, base revision, ``make signoff`` on a clean checkout of commit 46ba8aa
+     - detailed route, ECO in place, sign-off's timing checks alone
+     - +0.153
+     - 0
+     - +0.069
+     - 0
+     - 0 after 10 iterations
+     - 52.3%

@@ -8,28 +8,26 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run F.
 
-**Status: not signed off.** The figures below are still those of run F (runs/fourth_pass.rst), which took both revisions from run E's routed databases through the patch stage, a full detailed route with V1 keep-outs, and the in-place ECO. The base revision's complete sign-off run on run F passed 25 checks and failed setup by 0.114 ps, hold by 3.8 ps and slew on one pin. The ECO now also gives the launch register of such a setup path, and the cells of a failing hold path, another threshold flavour. Applied to run F's patched database, sign-off's `slack` check alone reads +0.273 ps of setup and +1.7 ps of hold, and its `electrical` check still the one slew pin. The final revision's complete sign-off run on run F failed only `clocks`, on one clock pin at TT below a leaf buffer. Our own clock tree check fails at SS on both revisions, since run F's leaf buffers are added after the tree.
+**Status: not signed off.** Run J (runs/eighth_pass.rst) is the newest: `make signoff` from a clean checkout of commit 46ba8aa in an empty build folder. Its base revision routed to 0 markers, the ECO closed setup and hold on our own extraction, and our own checks pass on its final database. Sign-off's timing checks alone (`signoff run --only slack,clocks,electrical,parasitics,corners`) on that database: `slack` passes in both modes at every corner (+0.153 ps setup at SS, +0.069 ps hold at FF), `electrical` passes apart from the one pending row of run F, which nothing fails under any more and which is removed (worst slew 0.309 ns against 0.32), and `parasitics` and `corners` pass; CLOCKS_J The complete sign-off run on run J had passed `lock`, `size`, `structure`, `design` and `equiv` when the work had to land, and has no verdict. The final revision of run J was stopped in detailed routing (memory, see the record), so `make signoff` did not complete as one command, and the final revision's figures below are still run F's.
 
-Run G (runs/fifth_pass.rst) moved the patch stage's repairs ahead of detailed routing: second gate copies for wide clock-gate parts right after the tree, design repair at global routing with a 35% slew margin, and a stage that repairs setup again on the final global routes. Its base revision's detailed route did not converge. Run H (runs/sixth_pass.rst) sized each gate copy for its load and padded dense windows; the padding made routing worse and was removed (commit 2d66f35).
-
-Run I (runs/seventh_pass.rst) built the base revision from synthesis in an empty build folder on the flow of commits 2d66f35 and 7663325, which is the flow on main: detailed routing converged to 0 markers after 6 iterations (1 h 25 min at 8 threads), the ECO left +0.3 ps of setup and +0.2 ps of hold on our own extraction, and our own checks pass on its final database, the clock tree among them (332.3 ps and 71.3 ps at SS). Its complete sign-off run had passed 7 checks when the session ended, before any timing or layout check reported, so run I has no sign-off verdict. The final revision of run I was in detailed routing. Release 1.0 has not been made.
+Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it. Release 1.0 has not been made.
 
 ## Targets
 
-Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them; sign-off's bench, coverage and mutant figures of run F are from the same bench, before the drain case of commit d8bf9e3. Run F's layout figures start from run E's routed databases (a clean checkout of commit 0a22b3c, whose stages through detailed routing are unchanged since). The base revision's patch stage, patch route, ECO and final stage are from commit 7ef477e, the final revision's from commit 3fbe361. The base revision's setup and hold figures marked with commit 9afe54c come from that commit's ECO run again on run F's patched database (runs/fifth_pass.rst). Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
+Figures name the run that made them. Bench figures are from the RTL of commit 16f1968 with the bench of commit 9196708, and for the final revision from the patches of eco/fwd/ on them; sign-off's bench, coverage and mutant figures of run F are from the same bench, before the drain case of commit d8bf9e3. Run F's layout figures start from run E's routed databases (a clean checkout of commit 0a22b3c, whose stages through detailed routing are unchanged since). The base revision's patch stage, patch route, ECO and final stage are from commit 7ef477e, the final revision's from commit 3fbe361. The base revision's setup and hold figures marked with commit 9afe54c come from that commit's ECO run again on run F's patched database (runs/fifth_pass.rst). The base revision's figures marked run J are from `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst); its DRC, LVS, drop and function figures are still run F's, since run J's complete sign-off run had no verdict at landing. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.273 ps with the ECO of commit 9afe54c on run F (sign-off `slack` alone); -0.114 ps on 1 endpoint in run F's complete run | met in both modes (run F, sign-off `slack`, 39 of 39 items); +0.7 ps own extraction |
-| hold at FF | 0 ps | met: +1.7 ps in both modes with the ECO's swaps (commits 3fbe361 and 9afe54c on run F, sign-off `slack` alone); -3.784 ps on 1 endpoint in run F's complete run (ECO of commit 7ef477e) | met in both modes (run F, sign-off `slack`); +3.8 ps `func`, +6.8 ps `shift` own extraction |
-| slew | at most 0.32 ns | not met: 0.359 ns on 1 pin at SS (run F, sign-off) | met (run F, sign-off `electrical`) |
-| AHB clock | 5.0 ns | met (run F, sign-off `slack`) | met (run F, sign-off `slack`) |
-| clock insertion delay | at most 350 ps | not met: 361.9 ps at SS, 259.7 ps at FF (run F, own extraction) | 338.8 ps at SS, 241.9 ps at FF (run F, own extraction) |
-| clock skew | at most 80 ps | not met: 97.8 ps at SS, 72.4 ps at FF (run F, own extraction) | not met: 82.2 ps at SS, 61.0 ps at FF (run F, own extraction) |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.153 ps in `func`, +230.3 ps in `shift` (run J, sign-off timing checks alone) | met in both modes (run F, sign-off `slack`, 39 of 39 items); +0.7 ps own extraction |
+| hold at FF | 0 ps | met: +0.069 ps in both modes (run J, sign-off timing checks alone) | met in both modes (run F, sign-off `slack`); +3.8 ps `func`, +6.8 ps `shift` own extraction |
+| slew | at most 0.32 ns | met: 0.309 ns worst at SS (run J, sign-off timing checks alone) | met (run F, sign-off `electrical`) |
+| AHB clock | 5.0 ns | met (run J, sign-off `slack`) | met (run F, sign-off `slack`) |
+| clock insertion delay | at most 350 ps | met: 332.0 ps at SS, 247.0 ps at FF (run J, own extraction) | 338.8 ps at SS, 241.9 ps at FF (run F, own extraction) |
+| clock skew | at most 80 ps | met: 71.9 ps at SS, 65.1 ps at FF (run J, own extraction) | not met: 82.2 ps at SS, 61.0 ps at FF (run F, own extraction) |
 | clock-pin slew at TT (sign-off) | at most 60 ps | met (run F, sign-off `clocks`) | not met: 66.847 ps on 1 of 25,014 pins below a leaf buffer (run F, sign-off) |
-| utilization, routed | 42 to 56% | 53.5% (run F) | 53.2% (run F) |
-| SLVT share | at most 25% of cells | 5.4% (run F) | 5.8% (run F) |
-| detailed route | no violation | 0 after 10 iterations (run F, 48 minutes at 12 threads) | 0 after 8 iterations (run F, 32 minutes at 10 threads) |
+| utilization, routed | 42 to 56% | 52.3% (run J) | 53.2% (run F) |
+| SLVT share | at most 25% of cells | 5.3% (run J) | 5.8% (run F) |
+| detailed route | no violation | 0 after 10 iterations (run J, 1 h 40 min at 8 threads) | 0 after 8 iterations (run F, 32 minutes at 10 threads) |
 | DRC, kit deck (sign-off) | nothing beyond a stock block | passes (run F) | no marker in the deck's sampled windows (run F, sign-off `drc`) |
 | LVS (sign-off) | clean | passes (run F) | passes (run F) |
 | static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | passes sign-off's `ir` check (run F); 1.77% VDD, 1.64% VSS at 10% input activity (run F, own analysis, `make views`) |
@@ -39,7 +37,7 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 | requests accepted | 100 per 100 cycles | 100 on the workload run's mix | 100 on the same mix |
 | buffer line transfers | 100 per 100 cycles | 100 | 100 |
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
-| cells after synthesis | 1.5 x 96,000 | 85,181 (run F, sign-off `size`) | 83,868 (run E, sign-off `size`) |
+| cells after synthesis | 1.5 x 96,000 | 85,192 (run J; sign-off `size` passes) | 83,868 (run E, sign-off `size`) |
 | coverage | 90% of lines and branches | passes (run F, sign-off `coverage`) | passes (run F, sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 | passes (run F, sign-off `mutants`) | passes (run F, sign-off `mutants`, one survivor); no survivor on the bench of commit d8bf9e3 (sign-off `mutants` alone) |
 
@@ -61,12 +59,12 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`. `signoff run --release` has not been run; the release follows a `make signoff` from a clean checkout that passes, or lists every bar that stays open.
-- Run I's base revision is routed on the flow of main with no router violation and our own checks passing; its complete sign-off run did not end (runs/seventh_pass.rst). Run I's final revision was not routed to the end. The sign-off figures in the table are still run F's.
-- Base revision, run F: slew on one pin of a one-load net (0.359 ns), which global routing's design repair at 35% margin is meant to catch before detailed routing (not yet through routing). Its setup miss is mended by the ECO's register swap (+0.273 ps in sign-off's `slack` alone), but no complete sign-off run has read that database.
-- Clock tree at SS on our own check: run F's final databases fail it (base revision 361.9 ps and 97.8 ps, final revision 82.2 ps of skew), since run F's leaf buffers come after the tree. Run I's base revision passes it at SS (332.3 ps, 71.3 ps) and FF (247.0 ps, 64.9 ps) on its final database; the final revision of run I has no final database yet.
+- Run J's base revision (runs/eighth_pass.rst) passes sign-off's timing checks run alone and our own checks; its complete sign-off run had no verdict at landing, so the base revision's DRC, LVS, drop, gate-level, coverage and mutant checks have not read run J's database. The setup and hold margins are thin: +0.153 ps and +0.069 ps at sign-off.
+- Base revision, run F's slew miss (0.359 ns on one pin): run J's worst slew is 0.309 ns at SS and its pending row is removed; a complete sign-off run must still confirm it.
+- Clock tree at SS on our own check: run F's final databases fail it (base revision 361.9 ps and 97.8 ps, final revision 82.2 ps of skew), since run F's leaf buffers come after the tree. Run J's base revision passes it at SS (332.0 ps, 71.9 ps) and FF (247.0 ps, 65.1 ps) on its final database; the final revision has had no final database since run F.
 - Final revision, run F: clock-pin slew at TT on one register below a leaf buffer (66.847 ps against 60). Its record: runs/signoff.csv has no row for it yet, which sign-off's `record` check reports as an error until a passing run is recorded.
-- `make signoff` end to end: not timed in one run. In run E, from a clean checkout, each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a complete sign-off run took 2 h 1 min to 2 h 13 min in run F. With the patch stage left out, the run should take about 5 h 30 min, which has not been measured; run G's base revision spent 2 h 29 min in detailed routing without converging.
-- Hold cells: the tree and its repair add 9,796 cells in `func` on the base revision of run I (7,518 for scan links across leaf nets).
+- `make signoff` end to end: run J started it from a clean checkout at 18:05; the base revision reached GDS at 22:57 (4 h 52 min, of which detailed routing 2 h 4 min with pin access, beside the final revision's route), and its complete sign-off run had not ended at landing. The final revision's lane was stopped in detailed routing: both revisions reached routing together, and two routes at 8 and 4 threads left 4 GB of memory free. Running the two revisions' routes one after the other, as ROUTE_LOCK does, puts the whole run well over seven hours on this machine; this is open.
+- Hold cells: the tree and its repair add 9,796 cells in `func` on the base revision of runs I and J (7,518 for scan links across leaf nets).
 
 ## Tools
 
@@ -76,7 +74,7 @@ The build needs Yosys (with read_slang), OpenROAD, Verilator, KLayout's Python m
 
     make ci
 
-runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each, then compares the two final databases' macros and power grid; their detailed routes take turns, since two would not fit in 48 GB. It has not been timed end to end: in run E each revision reached GDS in about 2 h 20 min of stages (detailed routing 51 to 55 minutes at 12 threads), and a sign-off run takes about three hours. `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the base revision's hand-off views from its final database to build/views/etawah_ha/ and reads each of them back, `make fwd-views` does the same for the final revision in build/views/etawah_ha_fwd/, and `make all-views` runs both in turn (doc/integration.rst, Hand-off views). On run D's database the base revision's views took 35 minutes with two sessions of two threads (`THREADS=2`). `make views-case` shows the read-back failing on a cut constraint file and a model with a pin missing.
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, the landing checks and their bad cases, and signoff's early checks, with the final revision's function checks (lock, design, bench), synthesis and early checks in a lane of their own, and prints `ci: N passed, N failed`. `make sim` runs the bench alone, `make model` the protocol models, `make fwd-sim` the final revision's bench. `make signoff` builds both revisions from a clean checkout to GDS side by side, the final revision from the base revision's floorplan database, and runs `signoff` and our own checks on each, then compares the two final databases' macros and power grid; their detailed routes take turns, since two would not fit in 48 GB. In run J (runs/eighth_pass.rst) the base revision reached GDS 4 h 52 min after the start; the run did not complete as one command (see the open items). `make fwd-final` and `make fwd-signoff` build and sign off the final revision alone. `make views` writes the base revision's hand-off views from its final database to build/views/etawah_ha/ and reads each of them back, `make fwd-views` does the same for the final revision in build/views/etawah_ha_fwd/, and `make all-views` runs both in turn (doc/integration.rst, Hand-off views). On run D's database the base revision's views took 35 minutes with two sessions of two threads (`THREADS=2`). `make views-case` shows the read-back failing on a cut constraint file and a model with a pin missing.
 
 ## Repository
 
