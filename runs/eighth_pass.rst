@@ -137,7 +137,9 @@ The timing checks alone:
            fail pending/slew/*: nothing fails under the pending row etawah_ha:electrical:slew/*: remove the row
    PASS  slack        39 of 39 items passed, 1434 s
    PASS  corners      11 of 11 items passed, 1434 s
-CLOCKS_LINE
+
+``clocks`` had not reported after 50 minutes, when the work had to land;
+run J has no sign-off figure for clock-pin slew.
 
 Worst slack read from the run's timer tables, in ns:
 
@@ -168,6 +170,18 @@ row was written.
 
 The layout picture runs/etawah_ha_final.png is run J's base revision
 final database.
+
+Hand-off views (base revision)
+------------------------------
+
+``make views THREADS=2`` on the final database, beside the sign-off
+runs: 28 minutes, 90 read-back checks PASS, 0 FAIL. Its static drop at
+10% input activity:
+
+.. code-block:: text
+
+   VDD  154 feed points, worst drop 12.60 mV, 2.00 % of 0.63 V
+   VSS  161 feed points, worst drop 10.66 mV, 1.69 % of 0.63 V
 
 Not run
 -------

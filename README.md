@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run F.
 
-**Status: not signed off.** Run J (runs/eighth_pass.rst) is the newest: `make signoff` from a clean checkout of commit 46ba8aa in an empty build folder. Its base revision routed to 0 markers, the ECO closed setup and hold on our own extraction, and our own checks pass on its final database. Sign-off's timing checks alone (`signoff run --only slack,clocks,electrical,parasitics,corners`) on that database: `slack` passes in both modes at every corner (+0.153 ps setup at SS, +0.069 ps hold at FF), `electrical` passes apart from the one pending row of run F, which nothing fails under any more and which is removed (worst slew 0.309 ns against 0.32), and `parasitics` and `corners` pass; CLOCKS_J The complete sign-off run on run J had passed `lock`, `size`, `structure`, `design` and `equiv` when the work had to land, and has no verdict. The final revision of run J was stopped in detailed routing (memory, see the record), so `make signoff` did not complete as one command, and the final revision's figures below are still run F's.
+**Status: not signed off.** Run J (runs/eighth_pass.rst) is the newest: `make signoff` from a clean checkout of commit 46ba8aa in an empty build folder. Its base revision routed to 0 markers, the ECO closed setup and hold on our own extraction, and our own checks pass on its final database. Sign-off's timing checks alone (`signoff run --only slack,clocks,electrical,parasitics,corners`) on that database: `slack` passes in both modes at every corner (+0.153 ps setup at SS, +0.069 ps hold at FF), `electrical` passes apart from the one pending row of run F, which nothing fails under any more and which is removed (worst slew 0.309 ns against 0.32), and `parasitics` and `corners` pass; `clocks` had not reported after 50 minutes when the work had to land. The complete sign-off run on run J had passed `lock`, `size`, `structure`, `design` and `equiv` when the work had to land, and has no verdict. The final revision of run J was stopped in detailed routing (memory, see the record), so `make signoff` did not complete as one command, and the final revision's figures below are still run F's.
 
 Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it. Release 1.0 has not been made.
 
@@ -30,7 +30,7 @@ Figures name the run that made them. Bench figures are from the RTL of commit 16
 | detailed route | no violation | 0 after 10 iterations (run J, 1 h 40 min at 8 threads) | 0 after 8 iterations (run F, 32 minutes at 10 threads) |
 | DRC, kit deck (sign-off) | nothing beyond a stock block | passes (run F) | no marker in the deck's sampled windows (run F, sign-off `drc`) |
 | LVS (sign-off) | clean | passes (run F) | passes (run F) |
-| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 1.75% VDD, 1.82% VSS at 10% input activity (run D, own analysis, `make views`) | passes sign-off's `ir` check (run F); 1.77% VDD, 1.64% VSS at 10% input activity (run F, own analysis, `make views`) |
+| static IR drop | at most 3% per rail | passes sign-off's `ir` check (run F); 2.00% VDD, 1.69% VSS at 10% input activity (run J, own analysis, `make views`) | passes sign-off's `ir` check (run F); 1.77% VDD, 1.64% VSS at 10% input activity (run F, own analysis, `make views`) |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um (every run since run B) | passes sign-off's frozen check (run F) |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
@@ -54,7 +54,7 @@ Closed:
 - The cause of the V1.S.2 markers: router V1s 18 to 22 nm from the clock gates' own V1s. With the keep-outs, sign-off's `drc` passes on the base revision and no marker is left in a run of the V1 rules over its whole GDS (runs/fourth_pass.rst).
 - The base revision's complete sign-off run on run F: 25 checks pass, among them `rtl` on the final netlist, `drc`, `lvs`, `routing`, `ir`, `power`, `gatesim`, `sdc`, `constrained`, `exceptions` and `goals`, and `clocks` apart from two stale pending rows (runs/fourth_pass.rst).
 - Comparison of the two revisions' final databases (`make compare-revisions`, run by `make signoff`): on run F the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
-- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Run D's base revision views and run F's final revision views pass all 90 read-back checks each.
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Run J's base revision views (28 minutes) and run F's final revision views pass all 90 read-back checks each.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
