@@ -153,11 +153,32 @@ alone, and both revisions came out alike again::
    ...
    PASS 11 macros and 40 supply groups identical
 
+Run J
+-----
+
+The comparison read run J's two final databases in the default build
+folders with ``make compare-revisions`` (26 s). Both come from
+``make signoff`` on a clean checkout of commit 46ba8aa; the final
+revision's lane was stopped in detailed routing once and its route was
+started again from the same global-routed database (runs/eighth_pass.rst),
+so the comparison ran by hand after both lanes, not inside one
+``make signoff``::
+
+   base    build/flow/final.odb
+   final   build/fwd/flow/final.odb
+   ...
+   macro  u_vb_data.u_vb_check.u_macro     fakeram_256x64    116.992    41.040 MY     FIRM   same
+   ...
+   grid   VSS  vias  via7_8_544_1600_21_7_78_78        1173    1173                           same
+
+   PASS 11 macros and 40 supply groups identical
+
 Not yet checked
 ---------------
 
-- The comparison has not run inside ``make signoff`` from a clean
-  checkout. It read run D's and run F's final databases, named by hand.
+- The comparison has not completed inside one ``make signoff`` from a
+  clean checkout. It read run D's and run F's final databases, named by
+  hand, and run J's after its two lanes ended apart.
 - The failures for no macros and for no supply wires have no bad input of
   their own.
 - Only special wires are compared. Supply pins belong to sign-off's frozen
