@@ -370,3 +370,11 @@ give.
      - 0
      - 0 after 10 iterations
      - 52.3%
+   * - `eighth_pass <eighth_pass.rst>`_, run J, final revision, ``make fwd-signoff`` on run J's global-routed database
+     - detailed route, ECO in place (no change), own extraction
+     - +2.6
+     - 0
+     - +1.7
+     - 0
+     - 0 after 8 iterations
+     - 51.9%
