@@ -399,7 +399,8 @@ slvt-share-case: $(FLOW)/final.gds
 # SIGNOFF
 # From a clean checkout to GDS, then the sign-off run in the background
 # beside the project's own checks. Every check runs; the target fails at
-# the end if any of them failed.
+# the end if any of them failed, or if the verdict is not SIGNOFF PASS
+# (SIGNOFF OPEN exits 0).
 SIGNOFF_CHECKS := clock-tree-report utilization slvt-share scan-shift four-state
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_LOG ?= $(BUILD)/signoff_$(notdir $(basename $(SIGNOFF_CONFIG))).log
@@ -437,6 +438,7 @@ signoff-level: $(FLOW)/final.gds
 	echo "=== signoff run"; \
 	wait $$run || failed="$$failed signoff-run"; \
 	tail -n 3 $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed="$$failed signoff-verdict"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
