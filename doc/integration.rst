@@ -245,8 +245,9 @@ macro placement and power grid, so the chip can take either one without
 a change. Sign-off's frozen check of ``etawah_ha_fwd`` passes against the
 base revision's floorplan, and our comparison of the two final databases
 finds the eleven SRAMs and every supply wire and via identical. The
-figures below are from run F of both revisions, read on their final
-databases with our own extraction unless marked sign-off.
+figures below are from run J of both revisions (``make signoff`` on a
+clean checkout of commit 46ba8aa), read on their final databases with
+our own extraction unless marked sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -255,40 +256,43 @@ databases with our own extraction unless marked sign-off.
      - ``etawah_ha``
      - ``etawah_ha_fwd``
    * - ``clk`` insertion delay at SS / FF
-     - 361.9 / 259.7 ps
-     - 338.8 / 241.9 ps
+     - 332.0 / 247.0 ps
+     - 322.2 / 245.3 ps
    * - ``clk`` skew at SS / FF
-     - 97.8 / 72.4 ps
-     - 82.2 / 61.0 ps
+     - 71.9 / 65.1 ps
+     - 58.2 / 61.5 ps
    * - setup at SS, ``func`` (sign-off)
-     - -0.114 ps on one internal endpoint
-     - met
+     - +0.153 ps
+     - +2.551 ps
    * - hold at FF, both modes (sign-off)
-     - -3.784 ps on one internal endpoint
-     - met
+     - +0.069 ps
+     - +1.711 ps
+   * - setup at SS, ``func``, and hold at FF, ``func`` / ``shift`` (hand-off timing reports)
+     - +0.2 ps, +0.07 / +1.45 ps
+     - +2.6 ps, +1.71 / +5.32 ps
    * - scan chains in ``clk`` / ``hclk``
      - 16 of 1,565 to 1,566 flops / 1 of 75
      - 16 of 1,558 to 1,559 flops / 1 of 75
    * - static drop at SS, VDD / VSS
-     - 1.75% / 1.82% (run D, estimate at 10% activity)
-     - 1.77% / 1.64% (estimate at 10% activity)
+     - 2.00% / 1.69% (estimate at 10% activity)
+     - 1.77% / 1.61% (estimate at 10% activity)
    * - crossing writeback's data to the requester
      - 17 cycles
      - 6 cycles
 
-The latest registers of both revisions sit below the leaf buffers that
-the patch stage adds under a few spread clock gates, and set the
-insertion delay and skew at SS. Both exceed the specification's 350 ps
-and 80 ps in the base revision, and the skew does in the final revision;
-the tree stage is to take the buffers over and balance them.
+Both revisions meet the specification's 350 ps of insertion delay and
+80 ps of skew at SS and FF. The base revision's setup and hold margins
+at sign-off are a fraction of a picosecond: the block meets its period
+with nothing to spare, and the chip should not take margin from it.
 
 The insertion delays are the latest register clock pin's arrival from the
 ``clk`` port, which the mesh stop and the memory controller must balance
 against. Every port path meets its budget in sign-off's ``slack`` check on
-both revisions. In the base revision's hand-off timing report at FF in
-``shift``, one input path (``mc_wdata_ready`` into ``port_wdata_valid_reg``)
-misses hold by 0.78 ps where sign-off reads it as met; the difference is
-not explained yet.
+both revisions. Run F's hand-off timing report of the base revision
+missed hold by 0.78 ps at FF in ``shift`` on one input path
+(``mc_wdata_ready`` into ``port_wdata_valid_reg``) where sign-off read it
+as met; run J's reports meet hold in both modes on both revisions, and
+that difference was not explained.
 
 Hand-off views
 --------------
