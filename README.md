@@ -55,7 +55,7 @@ Closed:
 - RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
 - Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The patch stage of run F (leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route) is kept behind `PATCH=1`.
 - Both revisions of run J routed with no router violation in the frozen outline. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
-- Sign-off on run J's base revision: every check passes but `clocks` (clock-pin slew at TT), among them `slack`, `electrical`, `drc`, `lvs`, `rtl` on the final netlist, `equiv`, `gatesim`, `coverage`, `mutants`, `crossings`, `exceptions`, `constrained`, `sdc`, `ir` and `power` (runs/eighth_pass.rst).
+- Sign-off on run J's final databases: on both revisions every check passes but `clocks` (clock-pin slew at TT); the final revision's `frozen` and its own goal pass too. Among the passing checks are `slack`, `electrical`, `drc`, `lvs`, `rtl` on the final netlist, `equiv`, `gatesim`, `coverage`, `mutants`, `crossings`, `exceptions`, `constrained`, `sdc`, `ir` and `power` (runs/eighth_pass.rst).
 - Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
 - Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it: run J's views pass all 90 read-back checks for each revision.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
