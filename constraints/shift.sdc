@@ -4,8 +4,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
 # MODE
-# Scan shift: test mode on, every scan flop takes its scan input.
-set_case_analysis 1 [get_ports test_mode]
+# Scan shift: every scan flop takes its scan input. test_mode is high for
+# the whole mode but carries no case analysis, since OpenSTA passes no
+# clock edge through an ICG whose SE is a constant 1, and every register
+# behind a clock gate would go untimed. It is timed as a test input.
 set_case_analysis 1 [get_ports test_se]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -31,14 +31,9 @@ foreach mode {shift func} {
     }
   }
 
-  # Unconstrained endpoints, ports without delays, unclocked registers.
-  # In shift, test_mode holds every clock gate's SE at 1, and OpenSTA then
-  # passes no clock edge through the gate, so the gated registers' paths
-  # read as unconstrained. Sign-off times them; here shift is checked for
-  # the rest.
-  set checks [expr {$mode eq "shift" ? {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks} : {}}]
+  # Unconstrained endpoints, ports without delays, unclocked registers
   sta::redirect_string_begin
-  check_setup -verbose {*}$checks
+  check_setup -verbose
   set messages [string trim [sta::redirect_string_end]]
   if {$messages ne ""} {
     foreach line [lrange [split $messages \n] 0 20] {

@@ -595,13 +595,8 @@ set hold_before(func) [hold_census $hold_margin]
 repair_timing -hold -hold_margin $hold_margin
 set hold_added(func) [expr {[hold_cells] - $hold_start}]
 
-# Hold in the shift mode, with test_mode freed from its case analysis: a
-# clock gate whose SE is held at 1 passes no edge in OpenSTA, which would
-# leave the gated flops untimed. Its own paths into the gates are constant
-# in both modes and are kept out of repair.
+# Hold in the shift mode
 read_sdc constraints/shift.sdc
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
 set hold_before(shift) [hold_census $hold_margin]
 repair_timing -hold -hold_margin $hold_margin
 set hold_added(shift) [expr {[hold_cells] - $hold_start - $hold_added(func)}]

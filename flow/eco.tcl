@@ -286,15 +286,12 @@ if {$eco_in_place} {
   read_sdc constraints/func.sdc
 
   # TIMING REPAIR
-  # Setup at SS, then hold at FF in both modes. Shift frees test_mode, as at
-  # the tree. The hold buffers are freed for hold repair only, since design
-  # repair takes them as repeaters.
+  # Setup at SS, then hold at FF in both modes. The hold buffers are freed
+  # for hold repair only, since design repair takes them as repeaters.
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
   unset_dont_use [get_lib_cells */HB*xp67_*]
   repair_timing -hold -hold_margin $hold_margin
   read_sdc constraints/shift.sdc
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports test_mode]
   repair_timing -hold -hold_margin $hold_margin
   read_sdc constraints/func.sdc
 }

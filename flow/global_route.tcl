@@ -70,8 +70,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_pa
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/shift.sdc
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/func.sdc
 detailed_placement

@@ -249,13 +249,10 @@ repair_design -slew_margin 15 -cap_margin 15
 read_sdc constraints/func.sdc
 
 # HOLD
-# At FF in both modes, with the hold buffers freed. Shift frees test_mode,
-# as at the tree.
+# At FF in both modes, with the hold buffers freed
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/shift.sdc
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/func.sdc
 
