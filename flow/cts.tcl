@@ -402,12 +402,20 @@ foreach clock {clk hclk} {
 # to 116 ps of clock slew at SS, against at most 61 ps for the narrower
 # ones. Splitting them before the tree, with more copies on the builder's
 # gate tree, made that tree 7 to 24 ps later (three trials). After the
-# tree, each wide part therefore gets a second copy of its gate beside it,
-# on the same leaf net, for the registers on one side. The copy sits
-# where the gate does, since a copy among its registers lengthens the leaf
-# (round 2 of the patch stage).
+# tree, each wide part therefore gets a second copy of its gate, on the
+# same leaf net, for the registers on one side. Gate and copy each move to
+# the centre of their own half. With the copy left beside the gate, run J
+# read 64 ps at TT on registers 20 um from it, 30 ps of that on the copy's
+# own leaf wire, and the longer tree leaf to the two is the lesser cost.
 set split_span 40.0   ;# um
 set split_copies 0
+
+proc centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
@@ -442,11 +450,12 @@ foreach gate [$block getInsts] {
     $iterm connect $net
   }
   $gate swapMaster [gate_master_for [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]]
-  $copy setLocation {*}[$gate getLocation]
+  $gate setLocation {*}[centre [lrange $points 0 [expr {$half - 1}]]]
+  $copy setLocation {*}[centre [lrange $points $half end]]
   $copy setPlacementStatus PLACED
   incr split_copies
 }
-puts "wide gate parts: $split_copies copies beside their gates"
+puts "wide gate parts: $split_copies copies, each at the centre of its half"
 
 # SCAN CHAINS BY LEAF
 # The chains were stitched by location before the tree existed. A link
@@ -640,7 +649,7 @@ set cells [llength [$block getInsts]]
 set summary [open $report_dir/cts_summary.rpt w]
 puts $summary [format "cells                 %d (%d before the tree)" $cells $cells_before]
 puts $summary [format "clock buffers         %d" $clock_cells]
-puts $summary [format "clock gates           %d (%d copies, %d beside wide parts)" $gates $copies $split_copies]
+puts $summary [format "clock gates           %d (%d copies, %d for wide parts)" $gates $copies $split_copies]
 puts $summary [format "gate enable trees     %d nets, %d buffers" [llength $enable_nets] $enable_buffers]
 foreach mode {func shift} {
   puts $summary [format "hold repair, %-5s    %d cells for endpoints short of the margin: %d scan links, %d macro inputs, %d functional" \
