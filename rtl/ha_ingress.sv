@@ -153,6 +153,8 @@ module ha_ingress
 
   logic [3:0] initial_count_q;
   logic       initial_credit;
+  logic [3:0] pops;
+  logic [2:0] owed_q [4];                          // pops not yet returned, by pool
   logic [3:0] credit_q;
 
   always_ff @(posedge clk) begin
@@ -164,12 +166,25 @@ module ha_ingress
   end
 
   assign initial_credit = (initial_count_q >= INITIAL_FIRST) & (initial_count_q != INITIAL_END);
+  assign pops = {dat_pop, rsp_pop, wb_pop, read_pop};
 
+  // A pool returns one credit a cycle. A pop that meets an initial pulse is
+  // owed and returned in the first cycle that has no pulse of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
+      for (int pool = 0; pool < 4; pool++) begin
+        owed_q[pool] <= '0;
+      end
     end else begin
-      credit_q <= {dat_pop, rsp_pop, wb_pop, read_pop} | {4{initial_credit}};
+      for (int pool = 0; pool < 4; pool++) begin
+        credit_q[pool] <= initial_credit | pops[pool] | (owed_q[pool] != 3'd0);
+        if (initial_credit && pops[pool]) begin
+          owed_q[pool] <= owed_q[pool] + 3'd1;
+        end else if (!initial_credit && !pops[pool] && (owed_q[pool] != 3'd0)) begin
+          owed_q[pool] <= owed_q[pool] - 3'd1;
+        end
+      end
     end
   end
 
