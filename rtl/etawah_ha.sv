@@ -73,6 +73,7 @@ module etawah_ha #(
   // RESETS
   logic core_rst_n;
   logic ahb_rst_n;
+  logic core_rst_ahb_n;                          // the core reset on hclk, for the AHB slave
 
   ha_reset_sync u_core_reset (
     .clk       (clk),
@@ -86,6 +87,13 @@ module etawah_ha #(
     .arst_n    (hresetn),
     .test_mode (test_mode),
     .rst_n     (ahb_rst_n)
+  );
+
+  ha_reset_sync u_core_reset_ahb (
+    .clk       (hclk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_ahb_n)
   );
 
   // INGRESS
@@ -185,25 +193,26 @@ module etawah_ha #(
   logic [7:0]  ecc_ue_lanes;
 
   ha_ahb_slave u_ahb_slave (
-    .hclk       (hclk),
-    .rst_n      (ahb_rst_n),
-    .hsel       (ahb_hsel),
-    .haddr      (ahb_haddr),
-    .htrans     (ahb_htrans),
-    .hwrite     (ahb_hwrite),
-    .hsize      (ahb_hsize),
-    .hwdata     (ahb_hwdata),
-    .hready     (ahb_hready),
-    .hreadyout  (ahb_hreadyout),
-    .hresp      (ahb_hresp),
-    .hrdata     (ahb_hrdata),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .core_reset (core_in_reset)
+    .hclk         (hclk),
+    .rst_n        (ahb_rst_n),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hready       (ahb_hready),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .hrdata       (ahb_hrdata),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .core_reset   (core_in_reset),
+    .core_reset_n (core_rst_ahb_n)
   );
 
   ha_regs u_regs (

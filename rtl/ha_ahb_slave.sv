@@ -26,7 +26,8 @@ module ha_ahb_slave (
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata,
-  input  logic        core_reset
+  input  logic        core_reset,
+  input  logic        core_reset_n                // rst_n, asserted at once and released on hclk
 );
 
   typedef enum logic [2:0] {
@@ -60,13 +61,32 @@ module ha_ahb_slave (
   logic   req_q;
   logic   start_in_reset_q;
   logic   in_reset_q;
+  logic   reset_met_q;                             // a core reset met the open access
   logic   address_phase;
   logic   accept;
   logic   hold_start;
+  logic   access_open;
+  logic   reset_met;
+  logic   late_error;
 
   assign address_phase = hsel & htrans[1] & hready;
-  assign accept = address_phase & (rst_n ? (state_q == IDLE) : in_reset_q);
+  assign accept = address_phase & (rst_n ? ((state_q == IDLE) & ~late_error) : in_reset_q);
   assign hold_start = (state_q == START) & start_in_reset_q;
+
+  // The core's reset state crosses two hclk edges behind the ack, so the
+  // ack's fall can end an access OKAY after a core reset has erased it. The
+  // reset input is therefore sampled here by this one flop, which holds it
+  // until the access has ended. An access that ends OKAY at the edge that
+  // first sees the reset makes the next cycle the first one of an ERROR.
+  assign access_open = rst_n ? ((state_q == START) | (state_q == REQUEST) | (state_q == RELEASE) | accept) :
+                               (accept | hold_start);
+
+  always_ff @(posedge hclk) begin
+    reset_met_q <= access_open & (~core_reset_n | reset_met_q);
+  end
+
+  assign reset_met = core_reset_sync | reset_met_q;
+  assign late_error = rst_n & (state_q == IDLE) & reset_met_q;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -84,7 +104,7 @@ module ha_ahb_slave (
       in_reset_q <= 1'b0;
       case (state_q)
         IDLE: begin
-          hresp_q <= 1'b0;
+          hresp_q <= late_error;
           if (accept) begin
             state_q <= START;
             hreadyout_q <= 1'b0;
@@ -92,7 +112,7 @@ module ha_ahb_slave (
         end
 
         START: begin
-          if (core_reset_sync) begin
+          if (reset_met) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
           end else if (!ack_sync) begin
@@ -103,7 +123,7 @@ module ha_ahb_slave (
         end
 
         REQUEST: begin
-          if (core_reset_sync) begin
+          if (reset_met) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
             req_q <= 1'b0;
@@ -114,7 +134,7 @@ module ha_ahb_slave (
         end
 
         RELEASE: begin
-          if (core_reset_sync) begin
+          if (reset_met) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
           end else if (!ack_sync) begin
@@ -143,7 +163,7 @@ module ha_ahb_slave (
   logic [31:0] hrdata_q;
   logic        request_start;
 
-  assign request_start = (state_q == START) & ~core_reset_sync & ~ack_sync;
+  assign request_start = (state_q == START) & ~reset_met & ~ack_sync;
 
   always_ff @(posedge hclk) begin
     if (accept) begin
@@ -169,8 +189,8 @@ module ha_ahb_slave (
 
   assign reset_entry = ~rst_n & ~in_reset_q;
   assign reset_idle = ~rst_n & ~start_in_reset_q;
-  assign hreadyout = hreadyout_q | reset_entry | reset_idle;
-  assign hresp = hresp_q & ~reset_entry;
+  assign hreadyout = (hreadyout_q & ~late_error) | reset_entry | reset_idle;
+  assign hresp = (hresp_q | late_error) & ~reset_entry;
   assign hrdata = hrdata_q;
   assign reg_req = req_q;
   assign reg_write = write_q;

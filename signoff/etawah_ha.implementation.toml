@@ -146,9 +146,12 @@ reason = "register handshake: the request into clk, its acknowledge and the core
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1_q_reg", "u_core_reset.stage2_q_reg"]
+to = [
+  "u_core_reset.stage1_q_reg", "u_core_reset.stage2_q_reg",
+  "u_core_reset_ahb.stage1_q_reg", "u_core_reset_ahb.stage2_q_reg"
+]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through ha_reset_sync; scan bypasses it with test_mode"
+reason = "core reset, asserted asynchronously and released through ha_reset_sync in clk, and in hclk for the AHB slave; scan bypasses both with test_mode"
 
 [[crossing]]
 scheme = "reset"
