@@ -8,7 +8,7 @@ module ha_resolver #(
   input  logic [ENTRIES-1:0] writeback,
   input  logic [ENTRIES-1:0] pinned,
   input  logic [ENTRIES-1:0] in_t2,           // in the T2 stage now
-  input  logic [ENTRIES-1:0] busy,            // a send of the entry may be under way
+  input  logic [ENTRIES-1:0] busy,            // a send may be under way, or a granted WB owes its data
   input  logic               allocate_ok,
   output logic [ENTRIES-1:0] grant_entry,
   output logic [ENTRIES-1:0] rechain_entry,
@@ -19,8 +19,9 @@ module ha_resolver #(
   // The line's first entry is the only one not chained. A read there that
   // has pinned its way takes the WB. A read there still without a way goes
   // back to waiting, now behind the WB's own entry, so a WB never waits for
-  // a read. A WB entry there, a first entry in T2 this cycle, or a first
-  // entry leaving before its chained read restarts makes the WB wait.
+  // a read. A WB entry there, a first entry in T2 this cycle, a first entry
+  // leaving before its chained read restarts, or a busy first entry makes
+  // the WB wait at the head of its queue.
   logic [ENTRIES-1:0] first;
 
   assign first = line_match & ~chained;

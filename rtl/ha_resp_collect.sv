@@ -28,7 +28,7 @@ module ha_resp_collect
   output logic             answers_done,
   output logic [7:0]       answers_pending,
   output logic             shared,
-  output logic             wb_pending,       // granted, data not yet stored
+  output logic             wb_pending,       // a WB granted, its data not yet stored
   output logic             cross_pending,    // a crossing WB granted, data not yet stored
   output logic             wb_missing,       // RspIWb seen, its data not yet stored
   output logic             crossing,         // a crossing WB was stored
@@ -43,7 +43,7 @@ module ha_resp_collect
   logic       done_q;
   logic       shared_q;
   logic       writeback_answer_q;
-  logic       wb_pending_q;
+  logic [1:0] wb_owed_q;                          // WBs granted, their data not yet stored
   logic       cross_pending_q;
   logic       crossing_q;
   logic       acked_q;
@@ -62,7 +62,7 @@ module ha_resp_collect
       done_q <= 1'b1;
       shared_q <= 1'b0;
       writeback_answer_q <= 1'b0;
-      wb_pending_q <= 1'b0;
+      wb_owed_q <= '0;
       cross_pending_q <= 1'b0;
       crossing_q <= 1'b0;
       acked_q <= 1'b0;
@@ -73,14 +73,14 @@ module ha_resp_collect
       if (freed) begin
         shared_q <= 1'b0;
         writeback_answer_q <= 1'b0;
-        wb_pending_q <= 1'b0;
+        wb_owed_q <= '0;
         cross_pending_q <= 1'b0;
         crossing_q <= 1'b0;
         acked_q <= 1'b0;
       end else begin
         shared_q <= shared_q | (answer & answer_shared) | (data_answer & data_shared);
         writeback_answer_q <= writeback_answer_q | (answer & answer_writeback);
-        wb_pending_q <= grant | (wb_pending_q & ~stored);
+        wb_owed_q <= wb_owed_q + 2'(grant) - 2'(stored & (wb_owed_q != 2'd0));
         cross_pending_q <= (grant & grant_crossing) | (cross_pending_q & ~stored);
         crossing_q <= crossing_q | (stored & cross_pending_q);
         acked_q <= acked_q | comp_ack;
@@ -91,7 +91,7 @@ module ha_resp_collect
   assign answers_done = done_q;
   assign answers_pending = expected_q & ~received_q;
   assign shared = shared_q;
-  assign wb_pending = wb_pending_q;
+  assign wb_pending = (wb_owed_q != 2'd0);
   assign cross_pending = cross_pending_q;
   assign wb_missing = writeback_answer_q & ~crossing_q;
   assign crossing = crossing_q;

@@ -340,7 +340,8 @@ module ha_tracker
   // A grant must reach the pins on the same side of the entry's data flit
   // as the entry treats it: before the data, as a crossing that the data
   // waits for, or after it. No grant is made while a send could start or
-  // its data is on the way out.
+  // its data is on the way out, nor while a WB granted into the entry, in
+  // T2 now or earlier, still owes its data.
   logic [ENTRIES-1:0] grant_busy;
   logic [ENTRIES-1:0] send_ready;
   logic [ENTRIES-1:0] send_pick_q;
@@ -350,7 +351,8 @@ module ha_tracker
     for (int i = 0; i < ENTRIES; i++) begin
       forward_candidate[i] = (mem_tag_valid & (mem_tag_entry == ENTRY_W'(i))) |
                              (dat_valid & (dat_entry == ENTRY_W'(i)));
-      grant_busy[i] = send_ready[i] | send_pick_q[i] | forward_candidate[i] | (sent_q[i] & ~delivered_q[i]);
+      grant_busy[i] = send_ready[i] | send_pick_q[i] | forward_candidate[i] | (sent_q[i] & ~delivered_q[i]) |
+                      wb_pending[i] | t2_grant_target[i];
     end
   end
 
