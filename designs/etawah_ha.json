@@ -3,6 +3,7 @@
   "files": [
     "rtl/ha_pkg.sv",
     "rtl/ha_first_one.sv",
+    "rtl/ha_round_robin.sv",
     "rtl/ha_sync.sv",
     "rtl/ha_reset_sync.sv",
     "rtl/ha_clock_gate.sv",

@@ -3,6 +3,7 @@
   "files": [
     "build/fwd/src/rtl/ha_pkg.sv",
     "build/fwd/src/rtl/ha_first_one.sv",
+    "build/fwd/src/rtl/ha_round_robin.sv",
     "build/fwd/src/rtl/ha_sync.sv",
     "build/fwd/src/rtl/ha_reset_sync.sv",
     "build/fwd/src/rtl/ha_clock_gate.sv",

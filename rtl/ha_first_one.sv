@@ -3,7 +3,8 @@ module ha_first_one #(
   parameter int WIDTH = 8
 ) (
   input  logic [WIDTH-1:0] request,
-  output logic [WIDTH-1:0] grant
+  output logic [WIDTH-1:0] grant,
+  output logic [WIDTH-1:0] above             // every bit above the grant
 );
 
   localparam int LEVELS = $clog2(WIDTH);
@@ -18,5 +19,6 @@ module ha_first_one #(
   end
 
   assign grant = request & ~below[LEVELS];
+  assign above = below[LEVELS];
 
 endmodule

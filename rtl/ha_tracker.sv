@@ -226,8 +226,11 @@ module ha_tracker
     end
   end
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_free_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_free_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (free_ready),
+    .advance (1'b1),
     .grant   (free_pick)
   );
 
@@ -758,7 +761,9 @@ module ha_tracker
   // its three stages, with the payload read in the middle one. The send is
   // picked a cycle ahead into flops, so the port arbitration starts from
   // them. A pick the port did not take is kept, and the next pick leaves out
-  // the current one, which is either kept or being sent.
+  // the current one, which is either kept or being sent. Ready lines are
+  // picked in turn, because the lowest entries are allocated again first
+  // and would keep a higher one waiting while data credits run short.
   logic [ENTRIES-1:0] send_pick;
   logic [ENTRIES-1:0] forward_base;
   logic [ENTRIES-1:0] slot_select;
@@ -782,8 +787,11 @@ module ha_tracker
     end
   end
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_send_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_send_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (send_ready & ~send_pick_q),
+    .advance (~send_keep),
     .grant   (send_pick)
   );
 
@@ -896,8 +904,11 @@ module ha_tracker
   // MEMORY READS
   logic [ENTRIES-1:0] mem_pick;
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_mem_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_mem_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (mem_request_q),
+    .advance (mem_read_grant),
     .grant   (mem_pick)
   );
 
@@ -928,8 +939,11 @@ module ha_tracker
 
   assign drain_ready = drain_request_q & answers_done;
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_drain_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_drain_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (drain_ready),
+    .advance (cross_drain_ack),
     .grant   (drain_pick)
   );
 

@@ -6,7 +6,7 @@
  module etawah_ha #(
    parameter int TRACKER_ENTRIES = 32
  ) (
-@@ -291,6 +291,7 @@
+@@ -300,6 +300,7 @@
    logic [SET_W-1:0]   mem_set;
    logic [1:0]         mem_way;
    logic [ENTRIES-1:0] line_valid;
@@ -14,7 +14,7 @@
    logic [3:0]         snoop_credits;
    logic [3:0]         grant_credits;
    logic [3:0]         data_credits;
-@@ -397,6 +398,7 @@
+@@ -406,6 +407,7 @@
      .mem_set           (mem_set),
      .mem_way           (mem_way),
      .line_valid        (line_valid),
@@ -22,7 +22,7 @@
      .snoop_credits     (snoop_credits),
      .grant_credits     (grant_credits),
      .snoop_load        (snoop_load),
-@@ -539,6 +541,7 @@
+@@ -548,6 +550,7 @@
      .mem_set          (mem_set),
      .mem_way          (mem_way),
      .line_valid       (line_valid),
@@ -66,7 +66,7 @@
    logic [LINE_W-1:0]  line_q [ENTRIES];
    logic [2:0]         requester_q [ENTRIES];
    logic [1:0]         way_q [ENTRIES];
-@@ -774,8 +777,7 @@
+@@ -781,8 +784,7 @@
        forward_base[i] = live_q[i] & ~writeback_q[i] & pinned_q[i] & ~wb_pending[i] & ~wb_missing[i] &
                          ~sent_q[i] & ~payload_pending[i] & ~t2_grant_target[i];
        send_ready[i] = live_q[i] & ~writeback_q[i] & pinned_q[i] & ~cross_pending[i] & ~wb_missing[i] &
@@ -76,7 +76,7 @@
        slot_select[i] = (slot_entry == ENTRY_W'(i));
      end
    end
-@@ -851,6 +853,17 @@
+@@ -861,6 +863,17 @@
    assign dat_forward_ok = |(dat_select & forward_base & ~crossing & dat_last_answer);
    assign line_valid = valid_q;
  
@@ -94,7 +94,7 @@
    logic [2:0] slot_requester_out;
  
    always_comb begin
-@@ -911,8 +924,15 @@
+@@ -924,8 +937,15 @@
    assign mem_read_valid = |mem_request_q;
    assign mem_read_entry = onehot_index(64'(mem_pick));
  
@@ -112,7 +112,7 @@
    logic [ENTRIES-1:0] force_served_q;
    logic [ENTRIES-1:0] force_candidates;
    logic [ENTRIES-1:0] force_pick;
-@@ -920,33 +940,6 @@
+@@ -933,36 +953,6 @@
    logic [SET_W-1:0]   force_set_q;
    logic [SET_W-1:0]   force_pick_set;
  
@@ -122,8 +122,11 @@
 -
 -  assign drain_ready = drain_request_q & answers_done;
 -
--  ha_first_one #(.WIDTH(ENTRIES)) u_drain_pick (
+-  ha_round_robin #(.WIDTH(ENTRIES)) u_drain_pick (
+-    .clk     (clk),
+-    .rst_n   (rst_n),
 -    .request (drain_ready),
+-    .advance (cross_drain_ack),
 -    .grant   (drain_pick)
 -  );
 -
@@ -146,7 +149,7 @@
    // Sets with a waiting entry take turns as the forced drain set
    assign force_candidates = no_way_q & ~force_served_q;
  
-@@ -1003,8 +996,6 @@
+@@ -1019,8 +1009,6 @@
        dead_q <= '0;
        sent_q <= '0;
        delivered_q <= '0;
@@ -155,7 +158,7 @@
        free_pick_q <= '0;
      end else begin
        free_pick_q <= free_pick;
-@@ -1049,8 +1040,6 @@
+@@ -1065,8 +1053,6 @@
            dead_q[i] <= 1'b0;
            sent_q[i] <= 1'b0;
            delivered_q[i] <= 1'b0;
@@ -164,7 +167,7 @@
          end else begin
            // Way
            if (t2_select[i] && t2_pinned) begin
-@@ -1085,14 +1074,6 @@
+@@ -1101,14 +1087,6 @@
            if (h3_valid_q && (h3_entry_q == ENTRY_W'(i))) begin
              delivered_q[i] <= 1'b1;
            end
