@@ -226,8 +226,11 @@ module ha_tracker
     end
   end
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_free_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_free_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (free_ready),
+    .advance (1'b1),
     .grant   (free_pick)
   );
 
@@ -340,7 +343,8 @@ module ha_tracker
   // A grant must reach the pins on the same side of the entry's data flit
   // as the entry treats it: before the data, as a crossing that the data
   // waits for, or after it. No grant is made while a send could start or
-  // its data is on the way out.
+  // its data is on the way out, nor while a WB granted into the entry, in
+  // T2 now or earlier, still owes its data.
   logic [ENTRIES-1:0] grant_busy;
   logic [ENTRIES-1:0] send_ready;
   logic [ENTRIES-1:0] send_pick_q;
@@ -350,7 +354,8 @@ module ha_tracker
     for (int i = 0; i < ENTRIES; i++) begin
       forward_candidate[i] = (mem_tag_valid & (mem_tag_entry == ENTRY_W'(i))) |
                              (dat_valid & (dat_entry == ENTRY_W'(i)));
-      grant_busy[i] = send_ready[i] | send_pick_q[i] | forward_candidate[i] | (sent_q[i] & ~delivered_q[i]);
+      grant_busy[i] = send_ready[i] | send_pick_q[i] | forward_candidate[i] | (sent_q[i] & ~delivered_q[i]) |
+                      wb_pending[i] | t2_grant_target[i];
     end
   end
 
@@ -756,7 +761,9 @@ module ha_tracker
   // its three stages, with the payload read in the middle one. The send is
   // picked a cycle ahead into flops, so the port arbitration starts from
   // them. A pick the port did not take is kept, and the next pick leaves out
-  // the current one, which is either kept or being sent.
+  // the current one, which is either kept or being sent. Ready lines are
+  // picked in turn, because the lowest entries are allocated again first
+  // and would keep a higher one waiting while data credits run short.
   logic [ENTRIES-1:0] send_pick;
   logic [ENTRIES-1:0] forward_base;
   logic [ENTRIES-1:0] slot_select;
@@ -780,8 +787,11 @@ module ha_tracker
     end
   end
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_send_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_send_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (send_ready & ~send_pick_q),
+    .advance (~send_keep),
     .grant   (send_pick)
   );
 
@@ -894,8 +904,11 @@ module ha_tracker
   // MEMORY READS
   logic [ENTRIES-1:0] mem_pick;
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_mem_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_mem_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (mem_request_q),
+    .advance (mem_read_grant),
     .grant   (mem_pick)
   );
 
@@ -926,8 +939,11 @@ module ha_tracker
 
   assign drain_ready = drain_request_q & answers_done;
 
-  ha_first_one #(.WIDTH(ENTRIES)) u_drain_pick (
+  ha_round_robin #(.WIDTH(ENTRIES)) u_drain_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (drain_ready),
+    .advance (cross_drain_ack),
     .grant   (drain_pick)
   );
 
