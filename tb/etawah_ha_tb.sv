@@ -439,7 +439,14 @@ module etawah_ha_tb;
   // RUNS
   function automatic void configure_run();
     case (test_name)
-      "workload", "latency": begin
+      "workload": begin
+        knobs.mem_latency_min = 40;
+        knobs.mem_latency_max = 40;
+        // WbData 12 cycles after its WbGrant at the ports, as fast as a snoop answer
+        for (int s = 0; s < SOCKETS; s++)
+          set_grant_timing(s, 1, 1, 11, 11);
+      end
+      "latency": begin
         knobs.mem_latency_min = 40;
         knobs.mem_latency_max = 40;
       end
@@ -498,17 +505,53 @@ module etawah_ha_tb;
   endtask
 
   // WORKLOAD
-  // Two sockets offer one request a cycle: reads of lines that were written back earlier,
-  // so they hit, and the WB of every line read, so the dirty count stays put and no drain
-  // runs. Then a burst of full WBs goes into a drained buffer.
+  // Two sockets take turns, with a RdUnique offered in even cycles and a whole-line WB in odd
+  // ones. A read is of a line that sits dirty in the buffer and is held by no socket, so it hits.
+  // A WB is of the oldest line whose CompAck went out at least WB_LAG cycles before, from the
+  // socket that read it. The lag lets the block free the read's entry first, and the WB then
+  // takes an entry of its own. Every WB rewrites a dirty line and no drain runs. Then a burst of
+  // full WBs goes into a drained buffer.
+  localparam int WORKLOAD_LINES = 192;
+  localparam int WARM_UP = 500;
+  localparam int WINDOW = 3000;
+  localparam int WB_LAG = 32;
+
+  function automatic void widen_range(ref int range[2], input longint value);
+    if (int'(value) < range[0])
+      range[0] = int'(value);
+    if (int'(value) > range[1])
+      range[1] = int'(value);
+  endfunction
+
   task automatic test_workload();
-    line_t  available[$];
+    line_t  available[$];                 // dirty in the buffer, held by no socket
+    line_t  reading[$];
+    line_t  held[$];                      // CompAck sent, oldest first
+    line_t  writing[$];
+    longint issued_at[line_t];
+    int     owner[line_t];
     int     reader;
     int     writer;
     int     burst;
     longint window_start;
-    longint accepted_start;
+    bit     window_done;
+    bit     sampler_done;
+    longint accepted_at[$];
+    longint transfers_start;
+    longint crossings_start;
+    longint commands_start;
+    longint named_reads;
+    longint named_wbs;
+    longint live_sum;
+    int     live_samples;
+    int     live_range[2];
+    int     dirty_range[2];
     longint accepted;
+    longint transfers;
+    int     worst;
+    int     answer_after_snoop[2];
+    int     data_after_grant[2];
+    int     ack_after_data[2];
     longint edges[$];
     longint drained[$];
     int     first;
@@ -518,36 +561,134 @@ module etawah_ha_tb;
     int     polls;
 
     // working set, dirty in the buffer
-    for (int s = 0; s < 2; s++)
-      for (int i = 0; i < 64; i++) begin
-        sockets[s].preload(region_line(1 + s, i), LINE_M, random_line(), FULL_MASK);
-        sockets[s].writeback(region_line(1 + s, i));
-        available.push_back(region_line(1 + s, i));
+    for (int region = 1; region <= 3; region++)
+      for (int i = 0; i < WORKLOAD_LINES / 3; i++) begin
+        line_t line;
+        line = region_line(region, i);
+        sockets[region % 2].preload(line, LINE_M, random_line(), FULL_MASK);
+        sockets[region % 2].writeback(line);
+        available.push_back(line);
       end
     wait_idle();
 
-    for (int s = 0; s < 2; s++)
-      sockets[s].recycle = 1'b1;
+    // steady mix
+    knobs.request_slots = 1'b1;
     reader = 0;
-    window_start = edge_count + 500;
-    accepted_start = 0;
-    while (edge_count < window_start + 2000) begin
-      for (int s = 0; s < 2; s++)
-        while (sockets[s].recycled.size() > 0)
-          available.push_back(sockets[s].recycled.pop_front());
-      while (offered(REQUEST_READ) < 3 && available.size() > 0) begin
-        sockets[reader].read(available.pop_front(), chance(50) ? OP_RD_SHARED : OP_RD_UNIQUE);
+    answer_after_snoop = '{1000, 0};
+    data_after_grant = '{1000, 0};
+    ack_after_data = '{1000, 0};
+    live_range = '{1000, 0};
+    dirty_range = '{1000, 0};
+    named_reads = 0;
+    named_wbs = 0;
+    live_sum = 0;
+    live_samples = 0;
+    window_done = 1'b0;
+    sampler_done = 1'b0;
+    window_start = edge_count + WARM_UP;
+    while (edge_count < window_start + WINDOW) begin
+      // lines whose read or WB has finished
+      for (int i = reading.size() - 1; i >= 0; i--) begin
+        line_t line;
+        line = reading[i];
+        if (reference.ack_edge_of.exists(line) && reference.ack_edge_of[line] > issued_at[line]) begin
+          widen_range(ack_after_data, reference.ack_edge_of[line] - sockets[owner[line]].data_edge[line]);
+          foreach (reference.timings[k])
+            if (reference.timings[k].line == line)
+              widen_range(answer_after_snoop, reference.timings[k].last_answer_edge -
+                                              reference.timings[k].snoop_edge);
+          held.push_back(line);
+          reading.delete(i);
+        end
+      end
+      for (int i = writing.size() - 1; i >= 0; i--) begin
+        line_t line;
+        line = writing[i];
+        if (reference.wb_data_edge_of.exists(line) && reference.wb_data_edge_of[line] > issued_at[line]) begin
+          widen_range(data_after_grant, reference.wb_data_edge_of[line] - reference.grant_edge_of[line]);
+          available.push_back(line);
+          writing.delete(i);
+        end
+      end
+
+      // one read and one WB queued a cycle at most, so the sockets keep their turns
+      if (offered(REQUEST_READ) < 3 && available.size() > 0) begin
+        line_t line;
+        line = available.pop_front();
+        sockets[reader].read(line, OP_RD_UNIQUE);
+        owner[line] = reader;
+        issued_at[line] = edge_count;
+        reading.push_back(line);
         reader ^= 1;
       end
+      if (offered(REQUEST_WB) < 3 && held.size() > 0 &&
+          edge_count >= reference.ack_edge_of[held[0]] + WB_LAG) begin
+        line_t line;
+        line = held.pop_front();
+        sockets[owner[line]].store(line);
+        sockets[owner[line]].writeback(line);
+        issued_at[line] = edge_count;
+        writing.push_back(line);
+      end
+
       cycles(1);
-      if (edge_count == window_start)
-        accepted_start = reference.requests_accepted;
+
+      // window counts, and STATUS read over AHB alongside
+      if (edge_count == window_start) begin
+        transfers_start = reference.reads_served + reference.wbs_stored;
+        crossings_start = reference.crossings;
+        commands_start = u_mem.reads_accepted + u_mem.writes_accepted;
+        fork
+          begin
+            while (!window_done) begin
+              int status_live;
+              int status_dirty;
+              read_status(status_live, status_dirty);
+              if (!window_done) begin
+                live_sum += status_live;
+                live_samples++;
+                widen_range(live_range, status_live);
+                widen_range(dirty_range, status_dirty);
+              end
+            end
+            sampler_done = 1'b1;
+          end
+        join_none
+      end
+      if (edge_count >= window_start) begin
+        accepted_at.push_back(reference.requests_accepted);
+        for (int e = 0; e < ENTRIES; e++)
+          if (reference.entry_live(e)) begin
+            if (reference.entry_owner_kind[e] == OWNER_READ)
+              named_reads++;
+            else
+              named_wbs++;
+          end
+      end
     end
-    accepted = reference.requests_accepted - accepted_start;
-    note($sformatf("steady window: %0d requests accepted in 2000 cycles, %0d memory commands in the run",
-                   accepted, u_mem.reads_accepted + u_mem.writes_accepted));
-    for (int s = 0; s < 2; s++)
-      sockets[s].recycle = 1'b0;
+    window_done = 1'b1;
+    knobs.request_slots = 1'b0;
+    wait (sampler_done);
+
+    accepted = accepted_at[WINDOW] - accepted_at[0];
+    transfers = reference.reads_served + reference.wbs_stored - transfers_start;
+    worst = 100;
+    for (int i = 0; i + 100 <= WINDOW; i++)
+      if (int'(accepted_at[i + 100] - accepted_at[i]) < worst)
+        worst = int'(accepted_at[i + 100] - accepted_at[i]);
+    note($sformatf("steady window: %0d requests accepted in %0d cycles, worst 100-cycle window %0d", accepted,
+                   WINDOW, worst));
+    note($sformatf("steady window: %0d line transfers (hits sent, WbData taken), %0d memory commands, %0d %s",
+                   transfers, u_mem.reads_accepted + u_mem.writes_accepted - commands_start,
+                   reference.crossings - crossings_start, "WBs granted into a read's entry"));
+    note($sformatf("steady window: %0.1f live entries on average in STATUS (%0d to %0d, %0d reads), %0d to %0d dirty",
+                   real'(live_sum) / live_samples, live_range[0], live_range[1], live_samples, dirty_range[0],
+                   dirty_range[1]));
+    note($sformatf("steady window: entries named at the ports %0.1f reads (snoop to CompAck), %0.1f WBs (%s)",
+                   real'(named_reads) / WINDOW, real'(named_wbs) / WINDOW, "WbGrant to WbData"));
+    note($sformatf("latencies seen: snoop answer %0d to %0d, WbData %0d to %0d after WbGrant, CompAck %0d to %0d %s",
+                   answer_after_snoop[0], answer_after_snoop[1], data_after_grant[0], data_after_grant[1],
+                   ack_after_data[0], ack_after_data[1], "after the data"));
     wait_idle();
 
     // drained buffer
@@ -594,7 +735,7 @@ module etawah_ha_tb;
     note($sformatf("drain after the burst: %0d write commands in %0d cycles", drained.size() - 11,
                    drained[drained.size() - 1] - drained[10]));
 
-    $display("FIGURE req_rate_pct %0d", int'(accepted * 100 / 2000));
+    $display("FIGURE req_rate_pct %0d", int'(accepted * 100 / WINDOW));
     $display("FIGURE vb_line_rate_pct %0d", int'(longint'(last - first) * 100 / (edges[last] - edges[first])));
   endtask
 

@@ -190,12 +190,21 @@ module ha_mesh_stop
   endfunction
 
   // Reads and WBs take turns when both pools have credit, so a steady mix stays even.
+  // With request slots, reads go only in even cycles and WBs only in odd ones, and a slot
+  // whose class has nothing to send stays empty. The flit driven here is sampled at the next
+  // edge, which names its cycle.
   function automatic void send_request();
     bit read_ok;
     bit wb_ok;
+    bit even_cycle;
     request_item_t item;
     read_ok = read_queue.size() > 0 && held_read > 0;
     wb_ok = wb_queue.size() > 0 && held_wb > 0;
+    if (knobs.request_slots) begin
+      even_cycle = (edge_count + 1 - release_edge) % 2 == 0;
+      read_ok = read_ok && even_cycle;
+      wb_ok = wb_ok && !even_cycle;
+    end
     if (!read_ok && !wb_ok)
       return;
     if (wb_ok && (!read_ok || prefer_wb)) begin

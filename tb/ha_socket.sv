@@ -79,9 +79,7 @@ package ha_socket_pkg;
     int             partial_pct;
     int             upgrade_pct;
     int             max_outstanding;
-    bit             recycle;              // writes back at once every line it receives
     int             answer_hold;          // edges a snoop answer waits in the link after the state changes
-    line_t          recycled[$];          // lines whose WbData has gone out
 
     cache_line_t    cache[line_t];
     read_state_t    reads[line_t];
@@ -107,7 +105,6 @@ package ha_socket_pkg;
       partial_pct = 50;
       upgrade_pct = 20;
       max_outstanding = 12;
-      recycle = 1'b0;
       answer_hold = 0;
       action_order = 0;
       next_txn = 16'(socket * 4099);
@@ -125,7 +122,6 @@ package ha_socket_pkg;
       requests.delete();
       actions.delete();
       data_edge.delete();
-      recycled.delete();
     endfunction
 
     function line_state_e state_of(line_t line);
@@ -359,8 +355,6 @@ package ha_socket_pkg;
                              data: data, mask: wbs[line].mask});
       wbs.delete(line);
       wbs_done++;
-      if (recycle)
-        recycled.push_back(line);
     endfunction
 
     function logic [47:0] noise_header();
@@ -388,10 +382,6 @@ package ha_socket_pkg;
       data_edge[line] = edge_count;
       reads.delete(line);
       reads_done++;
-      if (recycle && cache[line].state == LINE_E) begin
-        store(line);
-        writeback(line);
-      end
       schedule(ACTION_COMP_ACK, edge_count + random_range(timing.comp_ack_min, timing.comp_ack_max) - 1,
                96'(header[15:10]), '0, '0);
     endfunction
