@@ -105,8 +105,9 @@ check the block at every transfer:
   and has the poison bit when the line has an uncorrectable lane;
 * no outbound flit goes without a credit, no credit pool is ever
   overfilled, a pulse past 15 is lost, each pool returns its six credits in
-  cycles 11 to 16 after a core reset and not before, and no valid, credit
-  or ``mc_rdata_ready`` is high during the core reset;
+  cycles 11 to 16 after a core reset and not before, at the final drain the
+  mesh stop holds every pool's six credits again, and no valid, credit or
+  ``mc_rdata_ready`` is high during the core reset;
 * AHB responses keep the two-cycle ERROR form, and ``hreadyout`` and
   ``hresp`` are 1 and OKAY during the AHB reset;
 * a register access that the bench expects to complete ends OKAY. It may
@@ -182,7 +183,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        poisoned read-back case below.
      - R9, R18
    * - core_reset
-     - ``rst_n`` in mid-traffic from four sockets, four times, meeting a
+     - The initial credits case below, then ``rst_n`` in mid-traffic from
+       four sockets, four times, meeting a
        register access at each point of its handshake, with a second access
        during the reset (both end ERROR); then requests in edges 12 and 13
        (the first cycles with a credit) and a register read in the cycle
@@ -390,6 +392,30 @@ held CompAcks). With the socket models allowed to send a WB during their
 own read, the reference model stops the crossing run at ``fab_req_in``,
 and with the release window narrowed to 4 ``clk`` plus 4 ``hclk`` cycles
 the core_reset run fails on an ERROR 25.1 ns after the release.
+
+Port rule cases
+^^^^^^^^^^^^^^^
+
+These cases hold the block to rules of the interface specification that no
+run judged before. The last column names the section that gives the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 48 24
+
+   * - case
+     - run
+     - what it does and what must hold
+     - rule
+   * - initial credits
+     - core_reset
+     - After a core reset, six RdShared of two sockets are accepted in
+       cycles 12 to 17, each on the credit of the pulse in the cycle
+       before, so that most leave their queue while the initial pulses
+       still run. Six WBs follow after a second reset. At idle the mesh
+       stop must hold all six credits of every pool, which is the six
+       initial pulses and one for each flit sent.
+     - Fabric channels
 
 Mutant cases
 ^^^^^^^^^^^^

@@ -367,6 +367,17 @@ module etawah_ha_tb;
     dirty = int'(value[16:8]);
   endtask
 
+  // At idle every inbound pool's six credits are back with the mesh stop: the six initial
+  // pulses and one for every flit sent since the core release.
+  function automatic void expect_credits_home(string when);
+    string pools[4] = '{"read", "WB", "response", "data"};
+    foreach (pools[p])
+      if (u_mesh.pool_pulses[p] - u_mesh.pool_flits[p] != POOL_CREDITS)
+        fail($sformatf("%s: the mesh stop holds %0d of the %s pool's %0d credits (%0d pulses for %0d flits since the core release)",
+                       when, u_mesh.pool_pulses[p] - u_mesh.pool_flits[p], pools[p], POOL_CREDITS,
+                       u_mesh.pool_pulses[p], u_mesh.pool_flits[p]));
+  endfunction
+
   // Every dirty line goes to memory, then memory must hold the value of every line
   // that no socket holds dirty.
   task automatic final_drain();
@@ -392,6 +403,7 @@ module etawah_ha_tb;
     end
     wait_idle();
     set_ctrl(reference.present, 1'b0);
+    expect_credits_home("final drain");
     for (int s = 0; s < SOCKETS; s++)
       sockets[s].add_dirty_lines(held_dirty);
     checked = reference.check_memory(held_dirty);
@@ -1645,6 +1657,43 @@ module etawah_ha_tb;
   endtask
 
   // CORE RESET
+  // After a core reset, six reads (or six WBs) of two sockets reach the block in cycles 12 to
+  // 17, each on the credit of the pulse in the cycle before, so most leave their queue while
+  // the initial pulses still run. Each must return its credit all the same.
+  task automatic requests_on_initial_credits(bit writebacks);
+    line_t lines[6];
+    string kind;
+    string what;
+
+    kind = "reads";
+    if (writebacks)
+      kind = "WBs";
+    what = {"six ", kind, " in cycles 12 to 17 after a core reset"};
+    foreach (lines[i])
+      lines[i] = region_line(63, 8 * int'(writebacks) + i);
+    reset_traffic();
+    cycles(4);
+    rst_n = 1'b1;
+    wait (!core_in_reset);
+    #(period_ns / 4.0);
+    if (writebacks)
+      foreach (lines[i])
+        sockets[i % 2].preload_dirty(lines[i], 1);
+
+    wait_edge(release_edge + 11);
+    foreach (lines[i])
+      if (writebacks)
+        sockets[i % 2].writeback(lines[i]);
+      else
+        sockets[i % 2].read(lines[i], OP_RD_SHARED);
+    wait_edge(release_edge + 17);
+    if (u_mesh.pool_flits[int'(writebacks)] != 6)
+      fail($sformatf("bench: %s: only %0d sent by cycle 17", what, u_mesh.pool_flits[int'(writebacks)]));
+    wait_idle();
+    cycles(20);
+    expect_credits_home(what);
+  endtask
+
   task automatic test_core_reset();
     line_t       pool[$];
     logic [31:0] value;
@@ -1656,6 +1705,9 @@ module etawah_ha_tb;
     realtime     reset_start;
     line_t       line;
     int          errors;
+
+    requests_on_initial_credits(1'b0);
+    requests_on_initial_credits(1'b1);
 
     for (int i = 0; i < 48; i++)
       pool.push_back(region_line(60, 5 * i));

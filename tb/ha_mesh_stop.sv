@@ -51,6 +51,11 @@ module ha_mesh_stop
   longint      flits_seen[3] = '{default: 0};
   int          pulses_lost = 0;
 
+  // INBOUND POOLS SINCE THE RELEASE
+  // read, WB, response and data pools: credit pulses taken and flits sent
+  int          pool_pulses[4] = '{default: 0};
+  int          pool_flits[4] = '{default: 0};
+
   initial make_sockets();
 
   // OUTBOUND FLITS AND INBOUND CREDITS
@@ -65,6 +70,10 @@ module ha_mesh_stop
       for (int c = 0; c < 3; c++) begin
         block_credits[c] = 0;
         credit_due[c].delete();
+      end
+      foreach (pool_pulses[p]) begin
+        pool_pulses[p] = 0;
+        pool_flits[p] = 0;
       end
       initial_left[0] = knobs.req_out_credits;
       initial_left[1] = knobs.rsp_out_credits;
@@ -90,6 +99,10 @@ module ha_mesh_stop
       held_wb += int'(fab_req_in_credit[1]);
       held_rsp += int'(fab_rsp_in_credit);
       held_dat += int'(fab_dat_in_credit);
+      pool_pulses[0] += int'(fab_req_in_credit[0]);
+      pool_pulses[1] += int'(fab_req_in_credit[1]);
+      pool_pulses[2] += int'(fab_rsp_in_credit);
+      pool_pulses[3] += int'(fab_dat_in_credit);
       if (held_read > POOL_CREDITS || held_wb > POOL_CREDITS || held_rsp > POOL_CREDITS ||
           held_dat > POOL_CREDITS)
         fail($sformatf("block returned more than %0d credits to a pool (read %0d, WB %0d, response %0d, data %0d)",
@@ -201,10 +214,12 @@ module ha_mesh_stop
     if (wb_ok && (!read_ok || prefer_wb)) begin
       item = wb_queue.pop_front();
       held_wb--;
+      pool_flits[1]++;
       prefer_wb = 1'b0;
     end else begin
       item = read_queue.pop_front();
       held_read--;
+      pool_flits[0]++;
       prefer_wb = 1'b1;
     end
     fab_req_in_valid <= 1'b1;
@@ -222,6 +237,7 @@ module ha_mesh_stop
       flit[31:14] = 18'(random32());
     end
     held_rsp--;
+    pool_flits[2]++;
     fab_rsp_in_valid <= 1'b1;
     fab_rsp_in_flit <= flit;
   endfunction
@@ -232,6 +248,7 @@ module ha_mesh_stop
       return;
     item = data_queue.pop_front();
     held_dat--;
+    pool_flits[3]++;
     fab_dat_in_valid <= 1'b1;
     fab_dat_in_hdr <= item.header;
     fab_dat_in_data <= item.data;

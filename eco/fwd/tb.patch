@@ -1,6 +1,6 @@
 --- a/tb/etawah_ha_tb.sv
 +++ b/tb/etawah_ha_tb.sv
-@@ -663,6 +663,28 @@
+@@ -713,6 +713,28 @@
    endtask
  
    // CROSSING
@@ -29,7 +29,7 @@
    // Socket 1 owns the line and writes it back around socket 0's read of it.
    //   order 0: the WB is accepted before the read
    //   order 1: the WB is accepted after the read, before the snoop; the snoop finds it waiting
-@@ -728,6 +750,105 @@
+@@ -778,6 +800,105 @@
      knobs.beat_lag = 0;
      note($sformatf("crossing order %0d, %s, mask %0d: owner answered RspIWb %0d times", order,
                     hit ? "hit" : "miss", mask_kind, sockets[owner].rsp_i_wb_sent - answered_before));
@@ -135,7 +135,7 @@
    endtask
  
    // The owner answers RspSData, keeps O and writes back with an empty or one-lane mask, on a
-@@ -894,6 +1015,10 @@
+@@ -1057,6 +1178,10 @@
        merge_base_case(i, i % 2 == 0);
      for (int i = 0; i < 3; i++)
        wb_during_read_case(i);
