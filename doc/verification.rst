@@ -200,7 +200,7 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        the same again. Then four resets of four ``hclk`` cycles with the
        core clock slowed to 25 ns, so that the first access after the
        release meets the acknowledge of the abandoned write and must wait
-       for it to fall.
+       for it to fall. Then the waiting write case below.
      - R10
    * - regs
      - Reset values, read-only and unlisted addresses, field widths,
@@ -416,6 +416,14 @@ run judged before. The last column names the section that gives the rule.
        stop must hold all six credits of every pool, which is the six
        initial pulses and one for each flit sent.
      - Fabric channels
+   * - waiting write
+     - ahb_reset
+     - Thirty writes of 0x0F3 to ``CTRL``, each met by a one-cycle core
+       reset 24.1 to 33.8 ns after its address phase, in steps of a third
+       of a nanosecond. A write whose ``hreadyout`` is still 0 when
+       ``rst_n`` falls must end with ERROR, and ``CTRL`` must read 0x003
+       after the release in every step. At least 15 writes must be waiting.
+     - Clocks, resets and modes
 
 Mutant cases
 ^^^^^^^^^^^^

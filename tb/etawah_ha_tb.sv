@@ -1948,6 +1948,60 @@ module etawah_ha_tb;
     cycles(300);
     stop_traffic();
     wait_idle();
+    core_reset_meets_waiting_write();
+  endtask
+
+  // A CTRL write is under way when rst_n falls for one clk cycle, 24 to 34 ns after its address
+  // phase, in 30 steps across the handshake. A write still waiting (hreadyout 0) must end with
+  // ERROR. One that has ended OKAY was performed before the reset. Either way CTRL must then
+  // read its reset value.
+  task automatic core_reset_meets_waiting_write();
+    logic [31:0] unused;
+    logic [31:0] value;
+    result_e     result;
+    bit          done;
+    bit          waiting;
+    realtime     taken;
+    realtime     fall;
+    int          waited;
+    int          errors;
+
+    waited = 0;
+    errors = 0;
+    for (int step = 0; step < 30; step++) begin
+      cycles(20);
+      done = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, REG_CTRL, 32'h0000_00F3, unused, result);
+          done = 1'b1;
+        end
+      join_none
+      @(negedge ahb_hreadyout);
+      taken = $realtime;
+      #(24.1 + real'(step) / 3.0);
+      waiting = !ahb_hreadyout;
+      fall = $realtime;
+      reset_traffic();
+      #(period_ns);
+      rst_n = 1'b1;
+      wait (done);
+      if (waiting && result != RESULT_ERROR)
+        fail($sformatf("CTRL write waiting when rst_n fell %0.1f ns after its address phase ended %s", fall - taken,
+                       result.name()));
+      waited += int'(waiting);
+      errors += int'(result == RESULT_ERROR);
+      wait (!core_in_reset);
+      wait_edge(release_edge + 16);
+      reg_read(REG_CTRL, value);
+      if (value != CTRL_RESET)
+        fail($sformatf("CTRL reads 0x%08h after a one-cycle core reset %0.1f ns after the write's address phase",
+                       value, fall - taken));
+    end
+    note($sformatf("%0d of 30 CTRL writes were waiting at a one-cycle core reset, %0d ended with ERROR", waited,
+                   errors));
+    if (waited < 15)
+      fail($sformatf("bench: only %0d of 30 CTRL writes were waiting when rst_n fell", waited));
   endtask
 
   // Socket 2 sends 26 reads and holds their CompAcks, so 24 take entries and two wait for the
