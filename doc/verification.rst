@@ -61,7 +61,8 @@ data flit, and holds no copy from the moment it sends a WB. It never
 requests a line whose WB awaits its grant, and sends no WB of a line while
 its own read of that line awaits data: such a request waits in the socket's
 queue. The reference model asserts both rules at ``fab_req_in``. A WB carries every byte, or the
-written bytes with any chosen extra bytes, or none. Sockets can start a run
+written bytes with any chosen extra bytes, or none. A socket can also write
+back a line that it holds in S. Sockets can start a run
 owning lines (M, or O with sharers), as long as the home could have reached
 that state: an O copy is one that the home has already received. A run can
 hold a socket's snoop answers in the link for a set number of cycles after
@@ -98,7 +99,9 @@ check the block at every transfer:
   entries less the eight kept for WBs) and three of one set hold entries at
   once, and a WB that finds a started read of its line is granted into that
   read's entry;
-* each WB gets one grant, to its sender, with its transaction ID;
+* each WB gets one grant, to its sender, with its transaction ID, and a
+  read's entry takes a WB only after the WbData of every WB granted into it
+  before has arrived;
 * a memory read belongs to a read or a partial WB of that line, with no
   tag in use and no other read of the line outstanding; a memory write is
   for a line the block has received dirty, carries a value that line held,
@@ -156,8 +159,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        least one RspIWb and ten crossings must occur. In the cases with
        partial masks every write beat crosses the pins 12 cycles after its
        command, so the crossing's data must wait for the beat too. Then the
-       merge base, WB during read, overtaken answer and entry 25 cases
-       below.
+       second WB, merge base, WB during read, overtaken answer and entry 25
+       cases below.
      - R2, R3, R5, R8 (base revision), R17, m1
    * - chain
      - A second read of a line before the first one's CompAck, with a WB
@@ -424,6 +427,16 @@ run judged before. The last column names the section that gives the rule.
        ``rst_n`` falls must end with ERROR, and ``CTRL`` must read 0x003
        after the release in every step. At least 15 writes must be waiting.
      - Clocks, resets and modes
+   * - second WB
+     - crossing
+     - Socket 1 answers socket 0's RdShared with RspSData, keeps O and
+       writes the line back with its WbData 150 cycles behind the grant.
+       Socket 0 holds the line in S and writes it back with an empty mask
+       before its CompAck, which it holds 30 cycles. The second WB may be
+       granted into the read's entry only after the first one's WbData has
+       arrived, and a clean miss that takes the entry afterwards must carry
+       no poison. Two hits and two misses.
+     - Crossing
 
 Mutant cases
 ^^^^^^^^^^^^

@@ -850,6 +850,64 @@ module etawah_ha_tb;
     wait_idle();
   endtask
 
+  // Socket 1 answers socket 0's RdShared with RspSData, keeps O and writes the line back with
+  // its WbData 150 cycles behind the grant. Socket 0, holding the line in S, writes it back with
+  // an empty mask before its CompAck. Both WBs go to the read's entry, the second only once the
+  // first one's data is in. A clean miss that takes the entry afterwards must carry no poison.
+  task automatic second_wb_case(int index, bit hit);
+    line_t  line;
+    line_t  later;
+    longint data_at;
+    int     entry;
+    int     waited;
+    bit     reached;
+
+    line = region_line(54, index);
+    if (hit) begin
+      sockets[1].read(line, OP_RD_UNIQUE);
+      wait_idle();
+      sockets[1].store(line);
+    end else begin
+      sockets[1].preload_dirty(line, 1);
+    end
+    set_timing(0, 12, 12, 30, 30);
+    set_timing(1, 8, 8, 8, 8);
+    set_grant_timing(1, 1, 1, 150, 150);
+    sockets[0].read(line, OP_RD_SHARED);
+    waited = 0;
+    while (sockets[1].state_of(line) != LINE_O) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("bench: owner of %s never answered RspSData", hex_line(line)));
+    end
+    sockets[1].writeback(line);
+    wait_data(0, line, data_at);
+    while (!reference.grant_edge_of.exists(line)) begin
+      cycles(1);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("WB of %s by socket 1 was not granted", hex_line(line)));
+    end
+    sockets[0].writeback(line, 1'b0);
+    wait_idle();
+    set_timing(0, 12, 12, 8, 8);
+    set_timing(1, 12, 12, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+
+    // the read's entry taken again by a miss
+    entry = reference.snoop_entry_of[line];
+    reached = 1'b0;
+    for (int i = 0; i < 4 && !reached; i++) begin
+      later = region_line(54, 32 + 4 * index + i);
+      sockets[1].read(later, OP_RD_UNIQUE);
+      wait_idle();
+      reached = reference.snoop_entry_of[later] == entry;
+    end
+    if (!reached)
+      fail($sformatf("bench: no later read took entry %0d", entry));
+  endtask
+
   // Socket 1 answers SnpShared with RspSData and keeps O, but the answer is held in the link
   // while the socket writes the line back, so the WB and its WbData reach the block first.
   // Socket 1's reads of other lines meanwhile take any entry that is freed, so an entry freed
@@ -1051,6 +1109,10 @@ module etawah_ha_tb;
       sockets[1].read(line, OP_RD_SHARED);
       wait_idle();
     end
+
+    // two WBs into one read's entry
+    for (int i = 0; i < 4; i++)
+      second_wb_case(i, i[0]);
 
     // merge base after a dirty answer, and a WB held back during the socket's own read
     for (int i = 0; i < 4; i++)

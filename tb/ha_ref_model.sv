@@ -571,6 +571,9 @@ package ha_ref_model;
         if (reads[owner].line != line)
           fail($sformatf("WB of %s granted into entry %0d, which holds %s", hex_line(line), entry,
                          hex_line(reads[owner].line)));
+        if (reads[owner].crossings_pending != 0)
+          fail($sformatf("WB of %s by socket %0d granted into entry %0d before the WbData of the WB granted into it earlier",
+                         hex_line(line), socket, entry));
         wbs[id].into_read = owner;
         reads[owner].crossings_pending++;
         if (!reads[owner].data_sent && !wbs[id].sender_answered) begin

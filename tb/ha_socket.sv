@@ -450,7 +450,7 @@ package ha_socket_pkg;
       byte_mask_t mask;
       logic [95:0] flit;
       state = state_of(request.line);
-      if (state == LINE_I || state == LINE_S)
+      if (state == LINE_I)
         fail($sformatf("bench: socket %0d writes back %s in state %s", id, hex_line(request.line), state.name()));
       if (reads.exists(request.line))
         fail($sformatf("bench: socket %0d writes back %s while its read of it awaits data", id,

@@ -135,7 +135,7 @@
    endtask
  
    // The owner answers RspSData, keeps O and writes back with an empty or one-lane mask, on a
-@@ -1057,6 +1178,10 @@
+@@ -1119,6 +1240,10 @@
        merge_base_case(i, i % 2 == 0);
      for (int i = 0; i < 3; i++)
        wb_during_read_case(i);
@@ -156,7 +156,7 @@
      longint         ack_edge_of[line_t];
      longint         mem_return_edge_of[line_t];
      longint         write_edge_of[line_t];
-@@ -651,18 +652,10 @@
+@@ -654,18 +655,10 @@
            fail($sformatf("data for %s to socket %0d before the earlier read by socket %0d completed",
                           hex_line(line), socket, reads[earlier].socket));
        end
@@ -176,7 +176,7 @@
        end else if (reads[id].mem_read && !reads[id].dirty_answer && !reads[id].mem_returned) begin
          fail($sformatf("data for %s sent before its memory data returned", hex_line(line)));
        end
-@@ -704,6 +697,7 @@
+@@ -707,6 +700,7 @@
        reads[id].answered[socket] = 1'b1;
        reads[id].answered_wb[socket] = with_wb;
        reads[id].last_answer_edge = edge_count;
@@ -184,7 +184,7 @@
        if (shared)
          reads[id].shared = 1'b1;
        if (dirty) begin
-@@ -875,8 +869,10 @@
+@@ -878,8 +872,10 @@
              owner = id;
              kind = OWNER_WB;
            end
