@@ -28,7 +28,8 @@ Bench structure
      - eight socket models, each a MOESI cache that obeys the fabric rules
    * - ``tb/ha_mesh_stop.sv``
      - the mesh stop: credits in both directions, arbitration of the
-       sockets' flits onto the inbound channels, delivery to the sockets
+       sockets' flits onto the inbound channels, delivery to the sockets,
+       and when asked a set number of data credits lent to the block
    * - ``tb/ha_mem_model.sv``
      - the memory controller: random or fixed ready, tagged read returns
        after a latency and in any order with ``mc_rdata_poison`` set for a
@@ -235,11 +236,12 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
      - Four sockets, 48 lines of which 24 share three sets, starting
        owned, shared or invalid; random latencies, credits, credit delays,
        ready and stalls; watermark and ``drain_all`` changes; 12,000
-       cycles.
+       cycles. Then the lent data credits case below.
      - m1, all
    * - random, seed 2
      - As seed 1, with memory returns 150 to 260 cycles late, behind the
-       dirty answers and CompAcks, and more dirty lines; 10,000 cycles.
+       dirty answers and CompAcks, and more dirty lines; 10,000 cycles, then
+       the lent data credits case.
      - R2
 
 The twelve runs take about 10 s together in ``make sim`` (8.8 s with the
@@ -437,6 +439,16 @@ run judged before. The last column names the section that gives the rule.
        arrived, and a clean miss that takes the entry afterwards must carry
        no poison. Two hits and two misses.
      - Crossing
+   * - lent data credits
+     - random
+     - After the random traffic, the mesh stop lends one, two and then
+       three data credits for 1,500 cycles each, and returns each 4 to 8
+       cycles after its flit. Snoop answers take 1 to 5 cycles and memory
+       10 to 90. A read that took no WB may see at most 64 other data flits
+       leave between its last answer (or its memory data, if later) and its
+       own data. Served in turn, each of the 31 other entries would send at
+       most once ahead of it, and the bound is twice that.
+     - Reads, step 5; Transactions
 
 Mutant cases
 ^^^^^^^^^^^^

@@ -2635,8 +2635,28 @@ module etawah_ha_tb;
     end
     set_ctrl(8'h0F, 1'b0);
     reg_write(REG_WATERMARK, WATERMARK_RESET);
+
+    // The mesh stop lends one, two, then three data credits, each back 4 to 8 cycles after its
+    // flit, so ready reads queue for the data channel. Served in turn, each of the 31 other
+    // entries sends at most once ahead of a ready read, and we allow twice that: a read may see
+    // at most 64 other data flits leave between its last answer (or its memory data) and its own.
+    knobs.credit_delay_min = 4;
+    knobs.credit_delay_max = 8;
+    knobs.mem_latency_min = 10;
+    knobs.mem_latency_max = 90;
+    for (int s = 0; s < sockets_used; s++)
+      set_timing(s, 1, 5, sockets[s].timing.comp_ack_min, sockets[s].timing.comp_ack_max);
+    reference.ready_flit_bound = 2 * ENTRIES;
+    for (int lent = 1; lent <= 3; lent++) begin
+      knobs.dat_out_lent = lent;
+      cycles(1500);
+    end
+    knobs.dat_out_lent = 0;
     stop_traffic();
     wait_idle();
+    reference.ready_flit_bound = 0;
+    note($sformatf("lent data credits: at most %0d other data flits left while a read was ready",
+                   reference.ready_flits_worst));
   endtask
 
   // MAIN

@@ -50,6 +50,7 @@ module ha_mesh_stop
   int          extra_pulses[3] = '{default: 0};
   longint      flits_seen[3] = '{default: 0};
   int          pulses_lost = 0;
+  int          data_credits_kept = 0;     // held back while knobs.dat_out_lent is set
 
   // INBOUND POOLS SINCE THE RELEASE
   // read, WB, response and data pools: credit pulses taken and flits sent
@@ -71,6 +72,7 @@ module ha_mesh_stop
         block_credits[c] = 0;
         credit_due[c].delete();
       end
+      data_credits_kept = 0;
       foreach (pool_pulses[p]) begin
         pool_pulses[p] = 0;
         pool_flits[p] = 0;
@@ -166,9 +168,19 @@ module ha_mesh_stop
       extra_pulses[channel]--;
       return count_pulse(channel);
     end
+    if (channel == 2 && data_credits_kept > 0 &&
+        (knobs.dat_out_lent == 0 || block_credits[2] + credit_due[2].size() < knobs.dat_out_lent)) begin
+      data_credits_kept--;
+      return count_pulse(channel);
+    end
     if (!knobs.hold_credit_returns && credit_due[channel].size() > 0 &&
         credit_due[channel][0] <= longint'(edge_count) + 1) begin
       void'(credit_due[channel].pop_front());
+      if (channel == 2 && knobs.dat_out_lent > 0 &&
+          block_credits[2] + credit_due[2].size() >= knobs.dat_out_lent) begin
+        data_credits_kept++;
+        return 1'b0;
+      end
       return count_pulse(channel);
     end
     return 1'b0;

@@ -21,12 +21,15 @@ package ha_ref_model;
     bit          crossing_data;
     longint      crossing_data_edge;
     int          crossings_pending;       // WBs granted into this entry without their data yet
+    bit          took_wb;                 // a WB was granted into this entry before its data left
     bit          merge_waits;             // a crossing WbData waits for the memory data as its base
     byte_mask_t  merge_mask;
     bit          merge_poison;
     bit          mem_read;
     bit          mem_returned;
     longint      mem_return_edge;
+    longint      ready_edge;              // its last answer, or its memory data when that came later
+    longint      served_at_ready;         // data flits sent up to that edge
     bit          data_sent;
     longint      data_edge;
     bit          acked;
@@ -131,6 +134,8 @@ package ha_ref_model;
     longint         crossings;
     longint         dirty_answers;
     longint         fill_reads;
+    int             ready_flit_bound = 0;  // when not 0, data flits that may pass a ready read
+    longint         ready_flits_worst = 0;
 
     function new();
       present = 8'h03;
@@ -449,9 +454,10 @@ package ha_ref_model;
         read = '{socket: socket, txn: txn, op: op, line: line, attributes: flit[83:72],
                  accepted: edge_count, snooped: 0, snoop_edge: 0, entry: -1, snoop_mask: '0,
                  answered: '0, answered_wb: '0, last_answer_edge: 0, shared: 0, dirty_answer: 0, crossed: 0,
-                 crossing_data: 0, crossing_data_edge: 0, crossings_pending: 0,
+                 crossing_data: 0, crossing_data_edge: 0, crossings_pending: 0, took_wb: 0,
                  merge_waits: 0, merge_mask: '0, merge_poison: 0,
-                 mem_read: 0, mem_returned: 0, mem_return_edge: 0, data_sent: 0, data_edge: 0,
+                 mem_read: 0, mem_returned: 0, mem_return_edge: 0, ready_edge: edge_count,
+                 served_at_ready: reads_served, data_sent: 0, data_edge: 0,
                  acked: 0, ack_edge: 0, done: 0};
         reads[next_id] = read;
         read_key[key] = next_id;
@@ -518,6 +524,8 @@ package ha_ref_model;
       claim_entry(entry, OWNER_READ, id, "snoop");
       reads[id].snooped = 1'b1;
       reads[id].snoop_edge = edge_count;
+      reads[id].ready_edge = edge_count;
+      reads[id].served_at_ready = reads_served;
       reads[id].entry = entry;
       reads[id].snoop_mask = mask;
       snoop_edge_of[line] = edge_count;
@@ -576,6 +584,8 @@ package ha_ref_model;
                          hex_line(line), socket, entry));
         wbs[id].into_read = owner;
         reads[owner].crossings_pending++;
+        if (!reads[owner].data_sent)
+          reads[owner].took_wb = 1'b1;
         if (!reads[owner].data_sent && !wbs[id].sender_answered) begin
           reads[owner].crossed = 1'b1;
           reads[owner].crossing_data = 1'b0;
@@ -679,6 +689,16 @@ package ha_ref_model;
       if (header[7] != (skip != 0))
         fail($sformatf("data for %s has poison %0d, expected %0d", hex_line(line), header[7], skip != 0));
 
+      // lines that left while this one was ready, crossing lines aside
+      if (ready_flit_bound > 0 && !reads[id].took_wb) begin
+        if (reads_served - reads[id].served_at_ready > longint'(ready_flit_bound))
+          fail($sformatf("data for %s to socket %0d left after %0d other data flits since it was ready in cycle %0d, more than %0d",
+                         hex_line(line), socket, reads_served - reads[id].served_at_ready, reads[id].ready_edge,
+                         ready_flit_bound));
+        if (reads_served - reads[id].served_at_ready > ready_flits_worst)
+          ready_flits_worst = reads_served - reads[id].served_at_ready;
+      end
+
       reads[id].data_sent = 1'b1;
       reads[id].data_edge = edge_count;
       reads_served++;
@@ -704,6 +724,8 @@ package ha_ref_model;
       if (id < 0 || !reads[id].snoop_mask[socket] || reads[id].answered[socket] || reads[id].data_sent)
         fail($sformatf("%s from socket %0d for entry %0d, which has no snoop waiting on it", what,
                        socket, entry));
+      reads[id].ready_edge = edge_count;
+      reads[id].served_at_ready = reads_served;
       reads[id].answered[socket] = 1'b1;
       reads[id].answered_wb[socket] = with_wb;
       reads[id].last_answer_edge = edge_count;
@@ -970,6 +992,10 @@ package ha_ref_model;
         end
         reads[owner].mem_returned = 1'b1;
         reads[owner].mem_return_edge = edge_count;
+        if (!reads[owner].dirty_answer) begin
+          reads[owner].ready_edge = edge_count;
+          reads[owner].served_at_ready = reads_served;
+        end
         mem_return_edge_of[reads[owner].line] = edge_count;
         if (reads[owner].acked && !read_key.exists(txn_key(reads[owner].socket, reads[owner].txn)) &&
             reads[owner].crossings_pending == 0)

@@ -247,12 +247,14 @@ package ha_tb_pkg;
     bit hold_credit_returns;              // the mesh stop keeps the outbound credits it takes
     int beat_lag;                         // when not 0, each beat is taken this many cycles after its command
     bit wdata_ready_after_valid;          // mc_wdata_ready only in cycles with a beat on the pins
+    int dat_out_lent;                     // when not 0, the mesh stop keeps every data credit beyond this many
   } bench_knobs_t;
 
   bench_knobs_t knobs = '{req_out_credits: 15, rsp_out_credits: 15, dat_out_credits: 15,
                          credit_delay_min: 1, credit_delay_max: 1, inbound_stall_pct: 0,
                          noise: 1'b1, mem_latency_min: 40, mem_latency_max: 40,
                          cmd_ready_pct: 100, wdata_ready_pct: 100, idle_rdata_noise: 1,
-                         hold_credit_returns: 0, beat_lag: 0, wdata_ready_after_valid: 0};
+                         hold_credit_returns: 0, beat_lag: 0, wdata_ready_after_valid: 0,
+                         dat_out_lent: 0};
 
 endpackage
