@@ -244,8 +244,9 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        the lent data credits case.
      - R2
 
-The twelve runs take about 10 s together in ``make sim`` (8.8 s with the
-bench of commit 74df7d9), against a limit of 40 s. Sign-off allows no
+The twelve runs take about 19 s together in ``make sim`` (16.6 s with the
+bench of commit 20aa35c on the same machine), and none takes more than
+4 s, against a limit of 40 s. Sign-off allows no
 more than twelve runs, so new cases join an existing run.
 
 Conflict and reset cases
@@ -655,6 +656,45 @@ the set dirty, and the memory controller holds a read's data behind every
 write command accepted before it. We found no sequence at the ports in
 which a read of a replaced line leaves while its drain write is still
 inside the block, so no run shows this rule failing.
+
+The port rule cases were run with the RTL of 20aa35c and with the RTL of
+af7c2ab, on both revisions' benches (``make sim`` and ``make fwd-sim``).
+The failures are those of the base revision, and the final revision's
+bench fails at the same checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - RTL of 20aa35c
+     - RTL of af7c2ab
+   * - initial credits
+     - core_reset
+     - fail: after six reads in cycles 12 to 17 the mesh stop holds 3 of
+       the read pool's 6 credits (9 pulses for 6 flits since the core
+       release)
+     - pass
+   * - waiting write
+     - ahb_reset
+     - fail: a ``CTRL`` write that was waiting when ``rst_n`` fell 24.4 ns
+       after its address phase ended OKAY
+     - pass, 30 of 30 waiting writes end with ERROR
+   * - second WB
+     - crossing
+     - fail: socket 0's WB of 0xd892340000 granted into entry 0 before the
+       WbData of socket 1's WB granted into it
+     - pass
+   * - lent data credits
+     - random
+     - fail: a ready read passed by 102 other data flits (seed 1) and by 78
+       (seed 2), 97 and 88 on the final revision
+     - pass, at most 23 and 19 (final revision 18 and 22)
+
+With each of these checks turned into a note on a copy of the bench, the
+RTL of 20aa35c also keeps 3 of the WB pool's 6 credits after six WBs, ends
+29 of the 30 waiting writes OKAY, and sends the clean miss that next takes
+entry 0 its data before its memory data returns.
 
 Sign-off's mutant check (``signoff run signoff/etawah_ha.toml --only
 mutants``) gives these results.
