@@ -28,7 +28,8 @@ Bench structure
      - eight socket models, each a MOESI cache that obeys the fabric rules
    * - ``tb/ha_mesh_stop.sv``
      - the mesh stop: credits in both directions, arbitration of the
-       sockets' flits onto the inbound channels, delivery to the sockets
+       sockets' flits onto the inbound channels, delivery to the sockets,
+       and when asked a set number of data credits lent to the block
    * - ``tb/ha_mem_model.sv``
      - the memory controller: random or fixed ready, tagged read returns
        after a latency and in any order with ``mc_rdata_poison`` set for a
@@ -61,7 +62,8 @@ data flit, and holds no copy from the moment it sends a WB. It never
 requests a line whose WB awaits its grant, and sends no WB of a line while
 its own read of that line awaits data: such a request waits in the socket's
 queue. The reference model asserts both rules at ``fab_req_in``. A WB carries every byte, or the
-written bytes with any chosen extra bytes, or none. Sockets can start a run
+written bytes with any chosen extra bytes, or none. A socket can also write
+back a line that it holds in S. Sockets can start a run
 owning lines (M, or O with sharers), as long as the home could have reached
 that state: an O copy is one that the home has already received. A run can
 hold a socket's snoop answers in the link for a set number of cycles after
@@ -98,15 +100,18 @@ check the block at every transfer:
   entries less the eight kept for WBs) and three of one set hold entries at
   once, and a WB that finds a started read of its line is granted into that
   read's entry;
-* each WB gets one grant, to its sender, with its transaction ID;
+* each WB gets one grant, to its sender, with its transaction ID, and a
+  read's entry takes a WB only after the WbData of every WB granted into it
+  before has arrived;
 * a memory read belongs to a read or a partial WB of that line, with no
   tag in use and no other read of the line outstanding; a memory write is
   for a line the block has received dirty, carries a value that line held,
   and has the poison bit when the line has an uncorrectable lane;
 * no outbound flit goes without a credit, no credit pool is ever
   overfilled, a pulse past 15 is lost, each pool returns its six credits in
-  cycles 11 to 16 after a core reset and not before, and no valid, credit
-  or ``mc_rdata_ready`` is high during the core reset;
+  cycles 11 to 16 after a core reset and not before, at the final drain the
+  mesh stop holds every pool's six credits again, and no valid, credit or
+  ``mc_rdata_ready`` is high during the core reset;
 * AHB responses keep the two-cycle ERROR form, and ``hreadyout`` and
   ``hresp`` are 1 and OKAY during the AHB reset;
 * a register access that the bench expects to complete ends OKAY. It may
@@ -155,8 +160,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        least one RspIWb and ten crossings must occur. In the cases with
        partial masks every write beat crosses the pins 12 cycles after its
        command, so the crossing's data must wait for the beat too. Then the
-       merge base, WB during read, overtaken answer and entry 25 cases
-       below.
+       second WB, merge base, WB during read, overtaken answer and entry 25
+       cases below.
      - R2, R3, R5, R8 (base revision), R17, m1
    * - chain
      - A second read of a line before the first one's CompAck, with a WB
@@ -182,7 +187,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        poisoned read-back case below.
      - R9, R18
    * - core_reset
-     - ``rst_n`` in mid-traffic from four sockets, four times, meeting a
+     - The initial credits case below, then ``rst_n`` in mid-traffic from
+       four sockets, four times, meeting a
        register access at each point of its handshake, with a second access
        during the reset (both end ERROR); then requests in edges 12 and 13
        (the first cycles with a credit) and a register read in the cycle
@@ -198,7 +204,7 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        the same again. Then four resets of four ``hclk`` cycles with the
        core clock slowed to 25 ns, so that the first access after the
        release meets the acknowledge of the abandoned write and must wait
-       for it to fall.
+       for it to fall. Then the waiting write case below.
      - R10
    * - regs
      - Reset values, read-only and unlisted addresses, field widths,
@@ -230,15 +236,17 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
      - Four sockets, 48 lines of which 24 share three sets, starting
        owned, shared or invalid; random latencies, credits, credit delays,
        ready and stalls; watermark and ``drain_all`` changes; 12,000
-       cycles.
+       cycles. Then the lent data credits case below.
      - m1, all
    * - random, seed 2
      - As seed 1, with memory returns 150 to 260 cycles late, behind the
-       dirty answers and CompAcks, and more dirty lines; 10,000 cycles.
+       dirty answers and CompAcks, and more dirty lines; 10,000 cycles, then
+       the lent data credits case.
      - R2
 
-The twelve runs take about 10 s together in ``make sim`` (8.8 s with the
-bench of commit 74df7d9), against a limit of 40 s. Sign-off allows no
+The twelve runs take about 19 s together in ``make sim`` (16.6 s with the
+bench of commit 20aa35c on the same machine), and none takes more than
+4 s, against a limit of 40 s. Sign-off allows no
 more than twelve runs, so new cases join an existing run.
 
 Conflict and reset cases
@@ -390,6 +398,58 @@ held CompAcks). With the socket models allowed to send a WB during their
 own read, the reference model stops the crossing run at ``fab_req_in``,
 and with the release window narrowed to 4 ``clk`` plus 4 ``hclk`` cycles
 the core_reset run fails on an ERROR 25.1 ns after the release.
+
+Port rule cases
+^^^^^^^^^^^^^^^
+
+These cases hold the block to rules of the interface specification that no
+run judged before. The last column names the section that gives the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 48 24
+
+   * - case
+     - run
+     - what it does and what must hold
+     - rule
+   * - initial credits
+     - core_reset
+     - After a core reset, six RdShared of two sockets are accepted in
+       cycles 12 to 17, each on the credit of the pulse in the cycle
+       before, so that most leave their queue while the initial pulses
+       still run. Six WBs follow after a second reset. At idle the mesh
+       stop must hold all six credits of every pool, which is the six
+       initial pulses and one for each flit sent.
+     - Fabric channels
+   * - waiting write
+     - ahb_reset
+     - Thirty writes of 0x0F3 to ``CTRL``, each met by a one-cycle core
+       reset 24.1 to 33.8 ns after its address phase, in steps of a third
+       of a nanosecond. A write whose ``hreadyout`` is still 0 when
+       ``rst_n`` falls must end with ERROR, and ``CTRL`` must read 0x003
+       after the release in every step. At least 15 writes must be waiting.
+     - Clocks, resets and modes
+   * - second WB
+     - crossing
+     - Socket 1 answers socket 0's RdShared with RspSData, keeps O and
+       writes the line back with its WbData 150 cycles behind the grant.
+       Socket 0 holds the line in S and writes it back with an empty mask
+       before its CompAck, which it holds 30 cycles. The second WB may be
+       granted into the read's entry only after the first one's WbData has
+       arrived, and a clean miss that takes the entry afterwards must carry
+       no poison. Two hits and two misses.
+     - Crossing
+   * - lent data credits
+     - random
+     - After the random traffic, the mesh stop lends one, two and then
+       three data credits for 1,500 cycles each, and returns each 4 to 8
+       cycles after its flit. Snoop answers take 1 to 5 cycles and memory
+       10 to 90. A read that took no WB may see at most 64 other data flits
+       leave between its last answer (or its memory data, if later) and its
+       own data. Served in turn, each of the 31 other entries would send at
+       most once ahead of it, and the bound is twice that.
+     - Reads, step 5; Transactions
 
 Mutant cases
 ^^^^^^^^^^^^
@@ -596,6 +656,45 @@ the set dirty, and the memory controller holds a read's data behind every
 write command accepted before it. We found no sequence at the ports in
 which a read of a replaced line leaves while its drain write is still
 inside the block, so no run shows this rule failing.
+
+The port rule cases were run with the RTL of 20aa35c and with the RTL of
+af7c2ab, on both revisions' benches (``make sim`` and ``make fwd-sim``).
+The failures are those of the base revision, and the final revision's
+bench fails at the same checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - RTL of 20aa35c
+     - RTL of af7c2ab
+   * - initial credits
+     - core_reset
+     - fail: after six reads in cycles 12 to 17 the mesh stop holds 3 of
+       the read pool's 6 credits (9 pulses for 6 flits since the core
+       release)
+     - pass
+   * - waiting write
+     - ahb_reset
+     - fail: a ``CTRL`` write that was waiting when ``rst_n`` fell 24.4 ns
+       after its address phase ended OKAY
+     - pass, 30 of 30 waiting writes end with ERROR
+   * - second WB
+     - crossing
+     - fail: socket 0's WB of 0xd892340000 granted into entry 0 before the
+       WbData of socket 1's WB granted into it
+     - pass
+   * - lent data credits
+     - random
+     - fail: a ready read passed by 102 other data flits (seed 1) and by 78
+       (seed 2), 97 and 88 on the final revision
+     - pass, at most 23 and 19 (final revision 18 and 22)
+
+With each of these checks turned into a note on a copy of the bench, the
+RTL of 20aa35c also keeps 3 of the WB pool's 6 credits after six WBs, ends
+29 of the 30 waiting writes OKAY, and sends the clean miss that next takes
+entry 0 its data before its memory data returns.
 
 Sign-off's mutant check (``signoff run signoff/etawah_ha.toml --only
 mutants``) gives these results.

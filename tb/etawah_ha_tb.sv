@@ -367,6 +367,17 @@ module etawah_ha_tb;
     dirty = int'(value[16:8]);
   endtask
 
+  // At idle every inbound pool's six credits are back with the mesh stop: the six initial
+  // pulses and one for every flit sent since the core release.
+  function automatic void expect_credits_home(string when);
+    string pools[4] = '{"read", "WB", "response", "data"};
+    foreach (pools[p])
+      if (u_mesh.pool_pulses[p] - u_mesh.pool_flits[p] != POOL_CREDITS)
+        fail($sformatf("%s: the mesh stop holds %0d of the %s pool's %0d credits (%0d pulses for %0d flits since the core release)",
+                       when, u_mesh.pool_pulses[p] - u_mesh.pool_flits[p], pools[p], POOL_CREDITS,
+                       u_mesh.pool_pulses[p], u_mesh.pool_flits[p]));
+  endfunction
+
   // Every dirty line goes to memory, then memory must hold the value of every line
   // that no socket holds dirty.
   task automatic final_drain();
@@ -392,6 +403,7 @@ module etawah_ha_tb;
     end
     wait_idle();
     set_ctrl(reference.present, 1'b0);
+    expect_credits_home("final drain");
     for (int s = 0; s < SOCKETS; s++)
       sockets[s].add_dirty_lines(held_dirty);
     checked = reference.check_memory(held_dirty);
@@ -979,6 +991,64 @@ module etawah_ha_tb;
     wait_idle();
   endtask
 
+  // Socket 1 answers socket 0's RdShared with RspSData, keeps O and writes the line back with
+  // its WbData 150 cycles behind the grant. Socket 0, holding the line in S, writes it back with
+  // an empty mask before its CompAck. Both WBs go to the read's entry, the second only once the
+  // first one's data is in. A clean miss that takes the entry afterwards must carry no poison.
+  task automatic second_wb_case(int index, bit hit);
+    line_t  line;
+    line_t  later;
+    longint data_at;
+    int     entry;
+    int     waited;
+    bit     reached;
+
+    line = region_line(54, index);
+    if (hit) begin
+      sockets[1].read(line, OP_RD_UNIQUE);
+      wait_idle();
+      sockets[1].store(line);
+    end else begin
+      sockets[1].preload_dirty(line, 1);
+    end
+    set_timing(0, 12, 12, 30, 30);
+    set_timing(1, 8, 8, 8, 8);
+    set_grant_timing(1, 1, 1, 150, 150);
+    sockets[0].read(line, OP_RD_SHARED);
+    waited = 0;
+    while (sockets[1].state_of(line) != LINE_O) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("bench: owner of %s never answered RspSData", hex_line(line)));
+    end
+    sockets[1].writeback(line);
+    wait_data(0, line, data_at);
+    while (!reference.grant_edge_of.exists(line)) begin
+      cycles(1);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("WB of %s by socket 1 was not granted", hex_line(line)));
+    end
+    sockets[0].writeback(line, 1'b0);
+    wait_idle();
+    set_timing(0, 12, 12, 8, 8);
+    set_timing(1, 12, 12, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+
+    // the read's entry taken again by a miss
+    entry = reference.snoop_entry_of[line];
+    reached = 1'b0;
+    for (int i = 0; i < 4 && !reached; i++) begin
+      later = region_line(54, 32 + 4 * index + i);
+      sockets[1].read(later, OP_RD_UNIQUE);
+      wait_idle();
+      reached = reference.snoop_entry_of[later] == entry;
+    end
+    if (!reached)
+      fail($sformatf("bench: no later read took entry %0d", entry));
+  endtask
+
   // Socket 1 answers SnpShared with RspSData and keeps O, but the answer is held in the link
   // while the socket writes the line back, so the WB and its WbData reach the block first.
   // Socket 1's reads of other lines meanwhile take any entry that is freed, so an entry freed
@@ -1180,6 +1250,10 @@ module etawah_ha_tb;
       sockets[1].read(line, OP_RD_SHARED);
       wait_idle();
     end
+
+    // two WBs into one read's entry
+    for (int i = 0; i < 4; i++)
+      second_wb_case(i, i[0]);
 
     // merge base after a dirty answer, and a WB held back during the socket's own read
     for (int i = 0; i < 4; i++)
@@ -1786,6 +1860,43 @@ module etawah_ha_tb;
   endtask
 
   // CORE RESET
+  // After a core reset, six reads (or six WBs) of two sockets reach the block in cycles 12 to
+  // 17, each on the credit of the pulse in the cycle before, so most leave their queue while
+  // the initial pulses still run. Each must return its credit all the same.
+  task automatic requests_on_initial_credits(bit writebacks);
+    line_t lines[6];
+    string kind;
+    string what;
+
+    kind = "reads";
+    if (writebacks)
+      kind = "WBs";
+    what = {"six ", kind, " in cycles 12 to 17 after a core reset"};
+    foreach (lines[i])
+      lines[i] = region_line(63, 8 * int'(writebacks) + i);
+    reset_traffic();
+    cycles(4);
+    rst_n = 1'b1;
+    wait (!core_in_reset);
+    #(period_ns / 4.0);
+    if (writebacks)
+      foreach (lines[i])
+        sockets[i % 2].preload_dirty(lines[i], 1);
+
+    wait_edge(release_edge + 11);
+    foreach (lines[i])
+      if (writebacks)
+        sockets[i % 2].writeback(lines[i]);
+      else
+        sockets[i % 2].read(lines[i], OP_RD_SHARED);
+    wait_edge(release_edge + 17);
+    if (u_mesh.pool_flits[int'(writebacks)] != 6)
+      fail($sformatf("bench: %s: only %0d sent by cycle 17", what, u_mesh.pool_flits[int'(writebacks)]));
+    wait_idle();
+    cycles(20);
+    expect_credits_home(what);
+  endtask
+
   task automatic test_core_reset();
     line_t       pool[$];
     logic [31:0] value;
@@ -1797,6 +1908,9 @@ module etawah_ha_tb;
     realtime     reset_start;
     line_t       line;
     int          errors;
+
+    requests_on_initial_credits(1'b0);
+    requests_on_initial_credits(1'b1);
 
     for (int i = 0; i < 48; i++)
       pool.push_back(region_line(60, 5 * i));
@@ -2037,6 +2151,60 @@ module etawah_ha_tb;
     cycles(300);
     stop_traffic();
     wait_idle();
+    core_reset_meets_waiting_write();
+  endtask
+
+  // A CTRL write is under way when rst_n falls for one clk cycle, 24 to 34 ns after its address
+  // phase, in 30 steps across the handshake. A write still waiting (hreadyout 0) must end with
+  // ERROR. One that has ended OKAY was performed before the reset. Either way CTRL must then
+  // read its reset value.
+  task automatic core_reset_meets_waiting_write();
+    logic [31:0] unused;
+    logic [31:0] value;
+    result_e     result;
+    bit          done;
+    bit          waiting;
+    realtime     taken;
+    realtime     fall;
+    int          waited;
+    int          errors;
+
+    waited = 0;
+    errors = 0;
+    for (int step = 0; step < 30; step++) begin
+      cycles(20);
+      done = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, REG_CTRL, 32'h0000_00F3, unused, result);
+          done = 1'b1;
+        end
+      join_none
+      @(negedge ahb_hreadyout);
+      taken = $realtime;
+      #(24.1 + real'(step) / 3.0);
+      waiting = !ahb_hreadyout;
+      fall = $realtime;
+      reset_traffic();
+      #(period_ns);
+      rst_n = 1'b1;
+      wait (done);
+      if (waiting && result != RESULT_ERROR)
+        fail($sformatf("CTRL write waiting when rst_n fell %0.1f ns after its address phase ended %s", fall - taken,
+                       result.name()));
+      waited += int'(waiting);
+      errors += int'(result == RESULT_ERROR);
+      wait (!core_in_reset);
+      wait_edge(release_edge + 16);
+      reg_read(REG_CTRL, value);
+      if (value != CTRL_RESET)
+        fail($sformatf("CTRL reads 0x%08h after a one-cycle core reset %0.1f ns after the write's address phase",
+                       value, fall - taken));
+    end
+    note($sformatf("%0d of 30 CTRL writes were waiting at a one-cycle core reset, %0d ended with ERROR", waited,
+                   errors));
+    if (waited < 15)
+      fail($sformatf("bench: only %0d of 30 CTRL writes were waiting when rst_n fell", waited));
   endtask
 
   // Socket 2 sends 26 reads and holds their CompAcks, so 24 take entries and two wait for the
@@ -2608,8 +2776,28 @@ module etawah_ha_tb;
     end
     set_ctrl(8'h0F, 1'b0);
     reg_write(REG_WATERMARK, WATERMARK_RESET);
+
+    // The mesh stop lends one, two, then three data credits, each back 4 to 8 cycles after its
+    // flit, so ready reads queue for the data channel. Served in turn, each of the 31 other
+    // entries sends at most once ahead of a ready read, and we allow twice that: a read may see
+    // at most 64 other data flits leave between its last answer (or its memory data) and its own.
+    knobs.credit_delay_min = 4;
+    knobs.credit_delay_max = 8;
+    knobs.mem_latency_min = 10;
+    knobs.mem_latency_max = 90;
+    for (int s = 0; s < sockets_used; s++)
+      set_timing(s, 1, 5, sockets[s].timing.comp_ack_min, sockets[s].timing.comp_ack_max);
+    reference.ready_flit_bound = 2 * ENTRIES;
+    for (int lent = 1; lent <= 3; lent++) begin
+      knobs.dat_out_lent = lent;
+      cycles(1500);
+    end
+    knobs.dat_out_lent = 0;
     stop_traffic();
     wait_idle();
+    reference.ready_flit_bound = 0;
+    note($sformatf("lent data credits: at most %0d other data flits left while a read was ready",
+                   reference.ready_flits_worst));
   endtask
 
   // MAIN

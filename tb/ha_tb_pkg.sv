@@ -248,6 +248,7 @@ package ha_tb_pkg;
     int beat_lag;                         // when not 0, each beat is taken this many cycles after its command
     bit wdata_ready_after_valid;          // mc_wdata_ready only in cycles with a beat on the pins
     bit request_slots;                    // reads only in even cycles, WBs only in odd ones
+    int dat_out_lent;                     // when not 0, the mesh stop keeps every data credit beyond this many
   } bench_knobs_t;
 
   bench_knobs_t knobs = '{req_out_credits: 15, rsp_out_credits: 15, dat_out_credits: 15,
@@ -255,6 +256,6 @@ package ha_tb_pkg;
                          noise: 1'b1, mem_latency_min: 40, mem_latency_max: 40,
                          cmd_ready_pct: 100, wdata_ready_pct: 100, idle_rdata_noise: 1,
                          hold_credit_returns: 0, beat_lag: 0, wdata_ready_after_valid: 0,
-                         request_slots: 0};
+                         request_slots: 0, dat_out_lent: 0};
 
 endpackage

@@ -1,6 +1,6 @@
 --- a/tb/etawah_ha_tb.sv
 +++ b/tb/etawah_ha_tb.sv
-@@ -842,6 +842,28 @@
+@@ -854,6 +854,28 @@
    endtask
  
    // CROSSING
@@ -29,7 +29,7 @@
    // Socket 1 owns the line and writes it back around socket 0's read of it.
    //   order 0: the WB is accepted before the read
    //   order 1: the WB is accepted after the read, before the snoop; the snoop finds it waiting
-@@ -907,6 +929,105 @@
+@@ -919,6 +941,105 @@
      knobs.beat_lag = 0;
      note($sformatf("crossing order %0d, %s, mask %0d: owner answered RspIWb %0d times", order,
                     hit ? "hit" : "miss", mask_kind, sockets[owner].rsp_i_wb_sent - answered_before));
@@ -135,7 +135,7 @@
    endtask
  
    // The owner answers RspSData, keeps O and writes back with an empty or one-lane mask, on a
-@@ -1186,6 +1307,10 @@
+@@ -1260,6 +1381,10 @@
        merge_base_case(i, i % 2 == 0);
      for (int i = 0; i < 3; i++)
        wb_during_read_case(i);
@@ -148,7 +148,7 @@
      index = 0;
 --- a/tb/ha_ref_model.sv
 +++ b/tb/ha_ref_model.sv
-@@ -114,6 +114,7 @@
+@@ -117,6 +117,7 @@
      bit             grant_crossed[line_t];   // the last grant named a read's entry
      bit             grant_ahead_of_answer[line_t];  // and its sender had not yet answered that read
      longint         wb_data_edge_of[line_t];
@@ -156,7 +156,7 @@
      longint         ack_edge_of[line_t];
      longint         mem_return_edge_of[line_t];
      longint         write_edge_of[line_t];
-@@ -651,18 +652,10 @@
+@@ -664,18 +665,10 @@
            fail($sformatf("data for %s to socket %0d before the earlier read by socket %0d completed",
                           hex_line(line), socket, reads[earlier].socket));
        end
@@ -176,7 +176,7 @@
        end else if (reads[id].mem_read && !reads[id].dirty_answer && !reads[id].mem_returned) begin
          fail($sformatf("data for %s sent before its memory data returned", hex_line(line)));
        end
-@@ -704,6 +697,7 @@
+@@ -729,6 +722,7 @@
        reads[id].answered[socket] = 1'b1;
        reads[id].answered_wb[socket] = with_wb;
        reads[id].last_answer_edge = edge_count;
@@ -184,7 +184,7 @@
        if (shared)
          reads[id].shared = 1'b1;
        if (dirty) begin
-@@ -875,8 +869,10 @@
+@@ -900,8 +894,10 @@
              owner = id;
              kind = OWNER_WB;
            end
