@@ -103,7 +103,7 @@ After ``rst_n`` is released:
   channel) by credit pulses a fixed number of cycles after release. The mesh stop sends
   nothing on a channel before it holds a credit for it.
 * The block's outbound credit counters start at zero. The mesh stop
-  returns its own buffer space to the block by credit pulses, at any time
+  returns its own buffer space to the block by credit pulses from cycle 2
   after release.
 * ``mc_rdata_ready`` rises within a few cycles of release.
 

@@ -27,7 +27,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz in ``func``, 200 MHz in ``shift``
+     - core clock, at most 850 MHz in ``func``, 200 MHz in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -35,7 +35,7 @@ Ports
    * - ``hclk``
      - in
      - 1
-     - AHB clock, 200 MHz, asynchronous to ``clk``
+     - AHB clock, 200 MHz in both modes, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -105,7 +105,10 @@ Clocks, resets and modes
 
 ``clk`` and ``hclk`` are asynchronous. Each reset is asserted
 asynchronously and released through a two-flop synchronizer in its own
-domain.
+domain. ``hclk`` may stop while no register access is in flight, and the
+core runs on. A core reset while ``hclk`` is stopped reaches the AHB side
+when ``hclk`` runs again, so an access in its first four cycles may end
+with ERROR, unperformed.
 
 Core reset (``rst_n`` low):
 
@@ -124,18 +127,20 @@ Core reset (``rst_n`` low):
   ``fab_dat_in_credit``, which return each pool's full credit.
 * The outbound credit counters start at 0. The mesh stop returns its own
   credits by pulses on ``fab_req_out_credit``, ``fab_rsp_out_credit`` and
-  ``fab_dat_out_credit``.
+  ``fab_dat_out_credit`` from cycle 2 on. A pulse in cycle 0 or 1 is lost.
 * ``mc_rdata_ready`` rises in cycle 3 at the latest.
 * Registers in the ``clk`` domain return to their reset values. An AHB
   access that meets a core reset ends with an ERROR response and is not
-  performed. The AHB side learns of the release through a synchronizer, so
-  an access that starts within 20 cycles of ``clk`` plus 4 cycles of
-  ``hclk`` after the release may still end with ERROR, unperformed; a later
-  one completes normally. The core shows its reset to the AHB side for at
-  least 16 cycles of ``clk`` after the release, and after that until it has
-  seen the register request low. An access that was waiting when the reset
-  came therefore ends with ERROR however short the reset was, and one raised
-  before the AHB side saw the reset is never performed.
+  performed. An access is waiting while ``ahb_hreadyout`` is 0, and one
+  that is waiting when ``rst_n`` falls ends with ERROR however short the
+  reset is. One whose OKAY is on the bus when ``rst_n`` falls was
+  performed before the reset. The AHB side learns of the release through a
+  synchronizer, so an access that starts within 20 cycles of ``clk`` plus
+  4 cycles of ``hclk`` after the release may still end with ERROR,
+  unperformed, and a later one completes normally. The core shows its
+  reset to the AHB side for at least 16 cycles of ``clk`` after the
+  release, and after that until it has seen the register request low, so
+  an access raised before the AHB side saw the reset is never performed.
 
 AHB reset (``hresetn`` low, for at least four cycles of a running
 ``hclk``): the core runs on. ``ahb_hreadyout`` is 1 and
@@ -274,7 +279,9 @@ Memory controller port
 The three memory channels are valid/ready: a transfer happens in a cycle
 in which both are 1. ``mc_cmd_ready`` and ``mc_wdata_ready`` drive only the
 two-entry skid buffers at the port, so the block sends one command and one
-write beat every cycle while ready stays 1.
+write beat every cycle while ready stays 1. ``mc_rdata_ready`` may fall
+after it has risen, but only while two or three beats wait in the block's
+read queue, which holds three.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +300,9 @@ write beat every cycle while ready stays 1.
      - physical address 39:0 of the line, bits 21:16 are 0
    * - 63:56
      - 0
+
+A field marked for one command type is 0 in the other (a read's poison
+bit, a write's tag).
 
 Write commands and ``mc_wdata`` beats pair in order: the n-th write command
 takes the n-th beat. A beat may cross the pins before, with or after its
@@ -313,7 +323,9 @@ Transactions
 ------------
 
 The slice keeps no directory. Every read snoops each present socket other
-than the requester, given by ``CTRL.present``. The tracker holds
+than the requester, given by ``CTRL.present``. A socket outside
+``CTRL.present`` is never snooped, so it may read only if it keeps no copy.
+The tracker holds
 ``TRACKER_ENTRIES`` transactions (32), of which ``WB_RESERVED`` (8) are
 kept for writebacks: a read is allocated an entry only while more than
 eight are free. A read starts only with a snoop credit in hand, even when
@@ -427,7 +439,8 @@ requester's own, after a crossing) once the first is stored.
 
 Base revision: once the entry holds the WbData and every answer, it forces
 the drain of its line, and sends the requester the line only after the
-memory controller has accepted that write.
+memory controller has accepted that write. The crossing drain writes the
+line even when it is already clean.
 
 Fabric rules for the sockets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -440,6 +453,7 @@ Fabric rules for the sockets
   or O answers RspIData; E, S or I answers RspI; every state goes to I. A
   line whose WB awaits its grant answers RspIWb to either snoop.
 * A socket sends CompAck for each data flit it receives.
+* A socket may write back a line that it holds in M, O, E or S.
 * A socket that writes back a line sends WB, waits for WbGrant, sends
   WbData and holds no copy from the WB on.
 
@@ -455,7 +469,8 @@ replaced. Which such way is chosen is free.
 Dirty lines are written to memory by the drain engine, in any order:
 
 * while the number of dirty lines exceeds ``WATERMARK.high``, until it is
-  at most ``WATERMARK.low``;
+  at most ``WATERMARK.low`` (with ``low`` above ``high``, drains run while
+  the count exceeds ``high``);
 * for a set in which a read or WB waits for a way;
 * for a crossing entry's line (base revision);
 * while ``CTRL.drain_all`` is 1.
@@ -470,17 +485,19 @@ it returns the drained data.
 Each 64-bit lane has eight check bits (SEC-DED over 72 bits). Every read of
 a line corrects a single-bit error and detects a double-bit error in each
 lane, and counts it in ``ECC_CE_COUNT`` or ``ECC_UE_COUNT`` with the set and
-lane in ``ECC_LOG``. A lane that decodes as uncorrectable and is not wholly
-overwritten by a merge is stored again with a poison syndrome, so it stays
-uncorrectable. Data that leaves the block with an uncorrectable lane has
-the poison bit set, in the data header or in the memory write command.
-WbData or dirty data received with poison set is stored with every lane it
-writes poisoned. A memory beat with ``mc_rdata_poison`` set counts as
-uncorrectable in every lane: a fill from it stores every lane poisoned, a
-line sent from it carries the poison bit, and a partial WB merged over it
-keeps poisoned every lane that its mask does not wholly cover. A poisoned
-beat is not counted in ``ECC_UE_COUNT`` as it arrives; later reads of its
-lanes from the buffer are.
+lane in ``ECC_LOG``. When one read finds several, the lowest uncorrectable
+lane is logged, else the lowest correctable lane. A lane that decodes as
+uncorrectable and is not wholly overwritten by a merge is stored again with
+a poison syndrome, so it stays uncorrectable. Data that leaves the block
+with an uncorrectable lane has the poison bit set, in the data header or in
+the memory write command. WbData or dirty data received with poison set is
+stored poisoned in every lane in which its mask has a byte. A memory beat
+with ``mc_rdata_poison`` set counts as uncorrectable in every lane: a fill
+from it stores every lane poisoned, a line sent from it carries the poison
+bit, and a partial WB merged over it keeps poisoned every lane that its
+mask does not wholly cover. A poisoned beat is not counted in
+``ECC_UE_COUNT`` as it arrives; later reads of its lanes from the buffer
+are.
 
 Registers
 ---------
@@ -545,10 +562,12 @@ with ``hreadyout`` 0).
      - 2:0 lane; 8 single; 9 double
      - 0
 
+Bits not listed read 0 and ignore writes.
+
 ``ERR_INJECT``: with bit 8 or 9 set, the next line written into the buffer
 is stored with data bit 0 (single) or bits 0 and 1 (double) of the chosen
-lane inverted under the original check bits. The hardware clears bits 8
-and 9 when the error is written.
+lane inverted under the original check bits. With both set, the error is
+double. The hardware clears bits 8 and 9 when the error is written.
 
 Where requests meet
 -------------------
@@ -572,8 +591,10 @@ Where requests meet
      - dropped; the requester receives the newer line
    * - the read queue and the WB queue ready in one cycle
      - the order between different lines is free
-   * - a chained read's start and a new request in one cycle
-     - the chained read starts first; the new request waits a cycle
+   * - a chained read's restart and a new request
+     - the restart reaches the tracker first and holds new requests back
+       in the cycle before and in its own cycle, so a new request waits up
+       to two cycles for each restart
    * - a drain and a write to the same line
      - a line written after the drain read it stays dirty and is drained
        again
@@ -602,12 +623,31 @@ the edge at which the output is first sampled.
 The block accepts one flit a cycle on each fabric channel and on the memory
 port, and moves one line a cycle into or out of the buffer. A buffer hit's
 read, a fill with memory data, a dirty answer's store, a WB's store and a
-drain each take one line transfer. A read costs
-N-1 snoop answers and a CompAck on ``fab_rsp_in``, so reads alone reach one
-request every N cycles with N sockets. With two sockets offering an equal
-mix of reads and WBs, one request a cycle is accepted while the line
-transfers they need stay at one a cycle, as they do when the reads hit
-lines that were written back earlier and no drain runs.
+drain each take one line transfer. A read costs N-1 snoop answers and a
+CompAck on ``fab_rsp_in``, so reads alone reach one request every N cycles
+with N sockets. With two sockets offering an equal mix of reads and WBs,
+the line transfers they need stay at one a cycle when the reads hit lines
+that were written back earlier and no drain runs. The rate is then bound
+by the tracker entries, and it depends on how long the sockets take to
+answer.
 
-The bench's latencies are: memory 40 cycles, snoop answer 12 cycles,
-CompAck 8 cycles after the data.
+The bench's latencies are: memory 40 cycles, snoop answer 12 cycles, WbData
+12 cycles after the WbGrant, CompAck 8 cycles after the data, and each
+outbound credit one cycle after its flit. Each is counted from the edge at
+which the block's output is sampled to the edge at which the answer is.
+The workload run offers this order from two sockets, with ``CTRL.present``
+0x03 and the watermarks at their reset values:
+
+* 192 lines, three in each set, are dirty in the buffer and held by no
+  socket, so no drain runs.
+* A RdUnique is offered in even cycles and a whole-line WB in odd cycles.
+  A slot whose request has no credit or no line stays empty.
+* Reads take the lines oldest first, from socket 0 and socket 1 in turn.
+  Every read hits, and the other socket answers RspI.
+* Each WB is of the oldest line whose CompAck was accepted at least 32
+  cycles before, from the socket that read it, so it takes an entry of its
+  own. The line is read again once its WbData has been taken.
+
+With these latencies and this order the block accepts 79 requests per 100
+cycles, and 76 in the worst 100-cycle window. The specification derives
+the figure (Entries and throughput).

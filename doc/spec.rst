@@ -188,8 +188,11 @@ be split. The queue head, the free vector and the payload bank choice are
 therefore registered ahead of T1. An entry that finds no usable way in T2
 waits without a snoop and forces a drain of its set.
 
-A chained read that restarts takes T1 ahead of a new request in the same
-cycle. Request to snoop is 3 cycles, against the target of 4.
+A chained read that restarts, or an entry that tries again for a way,
+takes T1 ahead of new requests. It is chosen a cycle ahead and holds new
+requests back both in that cycle and in its own T1, so a new request waits
+up to two cycles for each. Request to snoop is 3 cycles, against the
+target of 4.
 
 Buffer-hit data path
 --------------------
