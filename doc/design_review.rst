@@ -33,9 +33,12 @@ run records.
        because each read brings N-1 snoop answers and a CompAck onto
        ``fab_rsp_in``. Two sockets give half a request a cycle.
      - serious
-     - Each fabric channel moves one flit a cycle. One request a cycle is
-       claimed for an equal mix of reads and writebacks from two sockets,
-       with the bench latencies stated, and the tracker is sized from it.
+     - Each fabric channel moves one flit a cycle. The rate is stated for
+       an equal mix of reads and writebacks from two sockets, with the
+       bench latencies and order stated, and the tracker is sized from it.
+       With 32 entries, and reads allocated only while more than eight
+       are free, the mix reaches 79 requests per 100 cycles, not one a
+       cycle (specification, Entries and throughput).
      - workload run (``req_rate_pct``, ``vb_line_rate_pct``)
    * - R2
      - Entry 5 gets dirty data from socket 1, is freed by CompAck and

@@ -100,8 +100,10 @@ After ``rst_n`` is released:
 
 * The block returns the full credit of each inbound pool (six for each of
   the read and writeback request pools, the response channel and the data
-  channel) by credit pulses a fixed number of cycles after release. The mesh stop sends
-  nothing on a channel before it holds a credit for it.
+  channel) by credit pulses a fixed number of cycles after release. The
+  mesh stop sends nothing on a channel before it holds a credit for it. A
+  flit that leaves its queue while those pulses run has its credit
+  returned after them.
 * The block's outbound credit counters start at zero. The mesh stop
   returns its own buffer space to the block by credit pulses from cycle 2
   after release.
@@ -363,9 +365,12 @@ corner has its own constraint file.
 The timing models are written from the constraints without their
 ``set_driving_cell``, because ``write_timing_model`` would count the
 driver of ``clk`` into every arc. The chip supplies its own drivers. The
-``shift`` models hold ``test_mode``, ``test_se``, ``rst_n`` and
-``hresetn`` by case analysis, as the ``shift`` constraints do, so they
-time the chains and the ports that stay active while they shift.
+``shift`` models hold ``test_se``, ``rst_n`` and ``hresetn`` by case
+analysis, as the ``shift`` constraints do, so they time the chains and the
+ports that stay active while they shift. ``test_mode`` is left free with a
+false path from it, because the timer passes no clock through a clock gate
+whose test enable is held at a constant 1. The registers behind the gates
+are then timed in ``shift`` as well.
 
 We write and read every view with the libraries of one corner in the
 session. With both corners loaded, the fast model took the slow

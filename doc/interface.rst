@@ -124,7 +124,11 @@ Core reset (``rst_n`` low):
   sampled high. The credit outputs are high in cycles 11 to 16, one pulse
   a cycle: six pulses on each of ``fab_req_in_credit[0]``,
   ``fab_req_in_credit[1]``, ``fab_rsp_in_credit`` and
-  ``fab_dat_in_credit``, which return each pool's full credit.
+  ``fab_dat_in_credit``, which return each pool's full credit. The credit
+  of a flit that leaves its queue while these pulses run is returned after
+  them, one pulse a cycle, in a cycle after cycle 16 in which the pool
+  returns no other credit. Once the block is idle, the mesh stop holds all
+  six credits of each pool.
 * The outbound credit counters start at 0. The mesh stop returns its own
   credits by pulses on ``fab_req_out_credit``, ``fab_rsp_out_credit`` and
   ``fab_dat_out_credit`` from cycle 2 on. A pulse in cycle 0 or 1 is lost.
@@ -360,7 +364,11 @@ whether the requester's copy survived.
    buffer on a hit, else from memory once its data has returned. Memory data
    is also written into the pinned line, which becomes valid and clean.
    The granted state is S for RdShared when some socket answered RspS or
-   RspSData, and E otherwise.
+   RspSData, and E otherwise. Lines sent from the buffer (a hit's, or data
+   that could not leave as it arrived) take turns by tracker entry. The
+   next is the lowest ready entry above the one sent last, else the lowest
+   ready entry, and at most 31 other lines leave the buffer ahead of a
+   ready one.
 6. The requester answers the data with CompAck. The entry is freed, and its
    way unpinned, when CompAck has arrived and its memory read (if any) has
    returned.
@@ -434,8 +442,9 @@ The crossing WB is merged under its mask over the entry's line as it
 stands: once the entry holds a dirty answer or an earlier merged WB, that
 line; else on a hit the corrected buffer line; else the entry's memory data
 (the WbData waits in the merge buffer for it). The merged line is written
-into the pinned line, which becomes dirty. An entry takes a second WB (the
-requester's own, after a crossing) once the first is stored.
+into the pinned line, which becomes dirty. A second WB into the entry (the
+requester's own, after a crossing) waits at the head of the WB queue until
+the first WB's data is stored.
 
 Base revision: once the entry holds the WbData and every answer, it forces
 the drain of its line, and sends the requester the line only after the

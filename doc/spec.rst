@@ -40,7 +40,9 @@ Ingress
 responses and data. Each holds six flits, which is the mesh stop's credit
 loop of four cycles plus two, so a stream at one flit a cycle never waits
 for a credit. The head of each queue is a register, so T1 starts from a
-flop.
+flop. A flit whose credit falls due during the six credit pulses after
+reset is counted for its pool, and its credit is returned in a later cycle
+without a pulse of its own.
 
 Tracker
 ^^^^^^^
@@ -63,19 +65,21 @@ Response collection
 
 ``ha_resp_collect`` keeps, for each entry, the expected and received snoop
 masks, the dirty and shared flags, and the crossing state (writeback data
-held, answer from the writeback's sender). Two more bits mark a memory read
-as outstanding and as dead, the latter once the entry holds a whole line
-newer than memory. An entry is freed when its CompAck and any outstanding memory
-return have both arrived.
+held, answer from the writeback's sender). It counts the WBs granted into
+the entry whose data is not yet stored, and the entry is not freed while
+one is owed. Two more bits mark a memory read as outstanding and as dead,
+the latter once the entry holds a whole line newer than memory. An entry is
+freed when its CompAck and any outstanding memory return have both arrived.
 
 Resolver
 ^^^^^^^^
 
 ``ha_resolver`` matches a writeback against the line's started read entry
-and grants it into that entry's pinned way. It chooses the merge base (the
-entry's memory data on a miss, the corrected buffer line on a hit) and, in
-the base revision, forces the drain of the line before the entry may send
-it.
+and grants it into that entry's pinned way. While a WB granted into the
+entry, in T2 or earlier, still owes its data, a second WB waits at the head
+of the WB queue. It chooses the merge base (the entry's memory data on a
+miss, the corrected buffer line on a hit) and, in the base revision, forces
+the drain of the line before the entry may send it.
 
 The WB's sender may have answered the snoop with dirty data before it wrote
 the line back, and the WB can overtake that answer. Two rules keep the line
@@ -145,7 +149,12 @@ Register port
 crosses by a four-phase level handshake through ``ha_sync``, with address
 and data held stable while the request is high. The core reset state is
 synchronized into ``hclk`` so that the slave can end an access with ERROR
-while the core is in reset.
+while the core is in reset. That state reaches the slave two ``hclk``
+edges behind the acknowledge, so a reset that comes after the core has
+answered a waiting access would let the access end OKAY. The slave
+therefore also takes ``rst_n`` through an ``ha_reset_sync`` of its own in
+``hclk``, and one flop holds a reset that meets an open access until the
+access has ended with ERROR.
 
 Wrappers
 ^^^^^^^^
@@ -201,6 +210,14 @@ When the last snoop answer of a buffer hit arrives, the line leaves on
 ``fab_dat_out`` seven edges later, which is the target. The send is picked
 a cycle ahead into flops, so that no entry decode drives the bank address
 in the same cycle.
+
+Ready entries are picked in turn, the lowest above the entry taken last,
+else the lowest. Allocation reuses the lowest free entries first, so a
+fixed priority would keep a high entry waiting for as long as the data
+credits run short. Memory reads, crossing drains and frees are picked in
+turn for the same reason. Each such pick is two first-one trees side by
+side, one over the entries above the last taken and one over all, with a
+two-way select behind them.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +311,8 @@ crossing is bounded by a maximum delay of one core period (1.176 ns) and
 has no hold check.
 
 Each reset is asserted asynchronously and released through
-``ha_reset_sync`` in its own domain. Behind the synchronizer the flops use
+``ha_reset_sync`` in its own domain, and the core reset through a second
+one in ``hclk`` for the AHB slave. Behind the synchronizer the flops use
 synchronous reset, because ASAP7 has no scan flop with an asynchronous
 reset, so the clock must run while a reset is asserted. The valid, credit
 and ready outputs are forced low by the asynchronously asserted internal
@@ -872,11 +890,12 @@ clock tree script, and the figures are kept in the run records.
 Entries and throughput
 ----------------------
 
-The size of the tracker follows from Little's law at one request a cycle,
-with an equal mix of reads and writebacks from two sockets. We take the
-bench latencies of the interface specification (memory 40 cycles, snoop
-answer 12, CompAck 8 after the data) and the pipeline above. The edges
-count from the one that accepts the request.
+The size of the tracker follows from Little's law, with an equal mix of
+reads and writebacks from two sockets. We take the bench latencies of the
+interface specification (memory 40 cycles, snoop answer 12, WbData 12
+after the grant, CompAck 8 after the data) and the pipeline above. The
+edges count from the one that accepts the request. An entry is freed three
+edges after its CompAck, or five after its WbData.
 
 .. list-table::
    :header-rows: 1
@@ -884,44 +903,54 @@ count from the one that accepts the request.
    * - transaction
      - live from, to (edge)
      - cycles
-     - rate
-     - entries
+     - entries at 0.5 a cycle
    * - read, buffer miss
-     - 1 (T1) to 56 (memory 4 to 44, data out 47, CompAck 55)
-     - 55
-     - 0.5
-     - 27.5
+     - 1 (T1) to 62 (memory 4 to 44, data out 51, CompAck 59)
+     - 61
+     - 30.5
    * - read, buffer hit
-     - 1 to 30 (answer 15, data out 21, CompAck 29)
-     - 29
-     - 0.5
-     - 14.5
+     - 1 to 33 (answer 15, data out 22, CompAck 30)
+     - 32
+     - 16
    * - writeback, whole line
-     - 1 to 18 (grant 3, data 15, stored 17)
-     - 17
-     - 0.5
-     - 8.5
+     - 1 to 20 (grant 3, WbData 15)
+     - 19
+     - 9.5
 
-With every read missing, about 36 entries are live, so the plan took 40.
-Trial synthesis then counted about 93,000 cells at 32 entries and 98,000
-at 40, twice the planned 48,000, at about 630 cells an entry (run record
-Cell count and tracker size). No accepted entry count comes near the plan,
-so we take the smallest, 32. Reads may take an entry only while more than
-``WB_RESERVED`` (8) are free, so they have 24. The mix of buffer hits and
-whole writebacks needs 14.5 and 8.5, and holds one request a cycle. A
-miss-only mix needs 27.5 read entries and falls to about 0.44 reads a
-cycle. The reserve keeps writebacks moving while reads fill the tracker. The writeback figure assumes that
-a socket answers a grant as fast as a snoop (12 cycles).
+The plan took 40 entries. Trial synthesis then counted about 93,000 cells
+at 32 entries and 98,000 at 40, twice the planned 48,000, at about 630
+cells an entry (run record Cell count and tracker size). No accepted entry
+count comes near the plan, so we take the smallest, 32. The reserve keeps
+writebacks moving while reads fill the tracker.
+
+A read is allocated an entry only while more than ``WB_RESERVED`` (8) are
+free, and writeback entries count among the live ones. Reads and
+writebacks together therefore hold about 24 entries whenever reads are
+waiting. One request a cycle of buffer hits and whole writebacks needs 16
+read entries and 9.5 writeback entries, 25.5 in all, so reads wait in
+their queue instead. Answers and CompAcks then queue on ``fab_rsp_in`` and
+entries are freed later. The lifetimes grow to about 37 and 21 cycles,
+with about 14.8 reads and 8.3 writebacks live (23 in ``STATUS``), and the
+rate settles near 2 x 23 / (37 + 21), or 0.8 requests a cycle. This is
+what the design gives at the bench latencies: the workload run measures 79
+requests per 100 cycles, 76 in the worst 100-cycle window, against the
+target of one a cycle. With WbData one cycle after the grant, a writeback
+would live 8 cycles and the 20 entries needed would fit.
+
+With no writeback live, reads have all 24 entries. A miss-only stream of
+reads therefore reaches about 24 / 61, or 0.39 reads a cycle, below the
+0.5 that two sockets allow on ``fab_rsp_in``. No run measures it.
 
 The buffer moves one line a cycle. Each read takes one transfer (the hit's
 read, or the fill of its pinned line on a miss), a whole writeback one
 write, a partial writeback on a hit a read and a write, and a drain one
 read. At one request a cycle the reads and writeback writes fill the port
-alone. The block therefore sustains one request a cycle only while the
+alone. The port therefore carries one request a cycle only while the
 writebacks need no drains, for example while they rewrite lines that are
-already dirty. When each writeback makes a new dirty line, the drains at
-the writeback rate bring the port to 1.5 transfers a request, and the
-sustained rate falls to two thirds of a request a cycle.
+already dirty, as in the workload run. When each writeback makes a new
+dirty line, the drains at the writeback rate bring the port to 1.5
+transfers a request, and the port alone limits the rate to two thirds of
+a request a cycle.
 
 Final revision
 --------------
@@ -995,6 +1024,9 @@ are kept in the run records, not in this document.
    * - insertion delay and skew
      - at most 350 ps and 80 ps
      - clock tree measurement script
-   * - request rate and buffer line rate
+   * - request rate at the bench latencies
+     - about 80 per 100 cycles
+     - workload run
+   * - buffer line rate
      - 100 per 100 cycles
      - workload run
