@@ -367,10 +367,10 @@ The timing models are written from the constraints without their
 driver of ``clk`` into every arc. The chip supplies its own drivers. The
 ``shift`` models hold ``test_se``, ``rst_n`` and ``hresetn`` by case
 analysis, as the ``shift`` constraints do, so they time the chains and the
-ports that stay active while they shift. ``test_mode`` is left free with a
-false path from it, because the timer passes no clock through a clock gate
-whose test enable is held at a constant 1. The registers behind the gates
-are then timed in ``shift`` as well.
+ports that stay active while they shift. ``test_mode`` carries no case
+analysis and is timed as a test input, because the timer passes no clock
+through a clock gate whose test enable is held at a constant 1. The
+registers behind the gates are then timed in ``shift`` as well.
 
 We write and read every view with the libraries of one corner in the
 session. With both corners loaded, the fast model took the slow
