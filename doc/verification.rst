@@ -139,11 +139,14 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
      - what it does
      - findings covered
    * - workload
-     - Two sockets offer one request a cycle: reads of 128 lines that sit
-       dirty in the buffer, so they hit, and the WB of each line read, so
-       the dirty count holds and no drain runs. Bench latencies, clock at
-       the given period for about 4,000 cycles, which gives the activity
-       for power. Then the buffer is drained and 160 full WBs go into it.
+     - Two sockets offer one request a cycle in the order that the
+       interface specification gives under Latency and throughput: a
+       RdUnique of one of 192 lines that sit dirty in the buffer in even
+       cycles, and a whole-line WB of a line whose read has completed in
+       odd ones. Bench latencies, with WbData 12 cycles after the grant,
+       and the clock at the given period for about 4,000 cycles, which
+       gives the activity for power. Then the buffer is drained and 160
+       full WBs go into it.
      - R1, m7
    * - latency
      - Single reads with nothing else in flight: misses for the snoop
@@ -560,9 +563,9 @@ input and the edge that first samples the output.
      - result
    * - ``req_rate_pct``
      - workload
-     - requests accepted on ``fab_req_in`` per 100 cycles, over 2,000
+     - requests accepted on ``fab_req_in`` per 100 cycles, over 3,000
        cycles that start 500 cycles into the mix
-     - 100
+     - 79 (worst 100-cycle window 76), below the target of 100
    * - ``vb_line_rate_pct``
      - workload
      - WbData flits taken per 100 cycles, each a full line stored in the

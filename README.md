@@ -2,27 +2,29 @@
 
 Etawah-HA is one home-agent slice of a 2- to 8-socket server die. It tracks broadcast MOESI coherence for the 64-byte lines of one memory channel: it snoops every socket, collects the answers, resolves writebacks that cross snoops, and returns each line from a dirty answer, from its 256-line victim buffer (nine 256x64 SRAMs with SEC-DED) or from memory. It has credit-based fabric ports, a valid/ready memory-controller port and an AHB-Lite register port, and is built in ASAP7 at 850 MHz and signed off flat.
 
-It comes in two revisions with the same ports, outline, pins, macros and power grid. The base revision `etawah_ha` has its RTL frozen at commit 16f1968 (32 tracker entries). The final revision `etawah_ha_fwd` adds dirty-data forwarding as patches to a copy of the sources (eco/fwd/), and is placed and routed on the base revision's floorplan database.
+It comes in two revisions with the same ports, outline, pins, macros and power grid. The base revision `etawah_ha` has its RTL frozen at commit 16f1968 (32 tracker entries) and mended at commit f1dbdd5 for four port-rule bugs: inbound credits popped during the initial credit pulses, a register access that meets a core reset while it waits, a second writeback granted into a crossing entry before the first one's data is stored, and fixed-priority picks over tracker entries that could starve a ready line. The final revision `etawah_ha_fwd` adds dirty-data forwarding as patches to a copy of the sources (eco/fwd/), and is placed and routed on the base revision's floorplan database.
 
 <img src="runs/etawah_ha_fwd_final.png" alt="Final revision, routed" width="480">
 
-The picture is the final revision's final database from run J.
+The picture is the final revision's final database from run J, which is of the RTL before the mends.
 
-**Status: not signed off, and no release.** Run J (runs/eighth_pass.rst) built both revisions with `make signoff` from a clean checkout of commit 46ba8aa; the final revision's lane was stopped once in detailed routing and started again from its global-routed database, so the command did not complete as one run. Both revisions are routed with no violation in the frozen outline, and our own checks pass on both final databases.
+**Status: not signed off, and no release.** No layout of the present sources has been completed. Run K (runs/ninth_pass.rst), `make signoff` from a clean checkout of commit f1dbdd5, lays out both revisions of the mended RTL with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies; RUN_K_STATE
 
-- Base revision: the complete sign-off run with `--release` on run J's final database gives SIGNOFF FAIL: 28 checks pass, and `clocks` fails on clock-pin slew at TT, 63.972 ps against 60 on 2 of 25,138 register clock pins (both below one split clock-gate copy in the victim buffer's tags). The figures are recorded in runs/signoff.csv (commit b4becee). The two slew items are in signoff/pending.
-- Final revision: the complete sign-off run (`make fwd-signoff`, with `--record`) on run J's final database: SIGNOFF OPEN, 28 checks pass, and `clocks` is open on clock-pin slew at TT, 61.672 ps against 60 on 1 of 25,014 register clock pins (below one split clock-gate copy), listed in signoff/pending. Its figures are recorded in runs/signoff.csv.
+Run J (runs/eighth_pass.rst) is the last completed layout and sign-off. It built both revisions of the RTL before the mends with `make signoff` from commit 46ba8aa, and its `shift` constraints held `test_mode` at 1, so about four fifths of the registers (those behind clock gates) were untimed in `shift`, in sign-off's `shift` figures and in the `shift` hand-off views. Its figures below describe that layout, not the present sources.
 
-Release 1.0 is not made and `v1.0` is not tagged: a release allows nothing open, and the clock-pin slew at TT stays open on both revisions. Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it.
+- Run J, base revision: the complete sign-off run with `--release` on run J's final database gives SIGNOFF FAIL: 28 checks pass, and `clocks` fails on clock-pin slew at TT, 63.972 ps against 60 on 2 of 25,138 register clock pins (both below one split clock-gate copy in the victim buffer's tags). The figures are recorded in runs/signoff.csv (commit b4becee). The two slew items are in signoff/pending.
+- Run J, final revision: the complete sign-off run (`make fwd-signoff`, with `--record`) on run J's final database: SIGNOFF OPEN, 28 checks pass, and `clocks` is open on clock-pin slew at TT, 61.672 ps against 60 on 1 of 25,014 register clock pins (below one split clock-gate copy), listed in signoff/pending. Its figures are recorded in runs/signoff.csv.
+
+Release 1.0 is not made and `v1.0` is not tagged: a release allows nothing open, the present sources have no signed-off layout, and the workload run's request rate misses its target on both revisions. Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it.
 
 ## Targets
 
-Figures name the run that made them. All layout figures are run J's: `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst), whose flow, constraints and sources equal those of the commit these figures are read at. Bench figures are from the RTL of commit 16f1968 with the bench of commit d8bf9e3, and for the final revision from the patches of eco/fwd/ on them. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command's complete run on run J's final database: the release run for the base revision, the recorded run for the final revision.
+Figures name the run that made them. All layout figures are run J's: `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst), of the RTL before the mends and of `shift` constraints that left the registers behind clock gates untimed, so they do not describe the present sources. Bench figures are from `make sim` and `make fwd-sim` at commit 40631c6 (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command's complete run on run J's final database: the release run for the base revision, the recorded run for the final revision.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.153 ps in `func`, +230.3 ps in `shift` (sign-off `slack`) | met: +2.551 ps in `func`, +274.5 ps in `shift` (sign-off `slack`) |
-| hold at FF | 0 ps | met: +0.069 ps in both modes (sign-off `slack`) | met: +1.711 ps in both modes (sign-off `slack`) |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.153 ps in `func`, +230.3 ps in `shift` with the gated registers untimed (sign-off `slack`) | met: +2.551 ps in `func`, +274.5 ps in `shift` with the gated registers untimed (sign-off `slack`) |
+| hold at FF | 0 ps | met: +0.069 ps in both modes, `shift` with the gated registers untimed (sign-off `slack`) | met: +1.711 ps in both modes, `shift` as for the base revision (sign-off `slack`) |
 | slew | at most 0.32 ns | met (sign-off `electrical`) | met (sign-off `electrical`) |
 | AHB clock | 5.0 ns | met (sign-off `slack`) | met (sign-off `slack`) |
 | clock insertion delay | at most 350 ps | met: 332.0 ps at SS, 247.0 ps at FF (own extraction) | met: 322.2 ps at SS, 245.3 ps at FF (own extraction) |
@@ -37,23 +39,24 @@ Figures name the run that made them. All layout figures are run J's: `make signo
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um | passes sign-off's `frozen` check |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
-| requests accepted | 100 per 100 cycles | 100 on the workload run's mix | 100 on the same mix |
-| buffer line transfers | 100 per 100 cycles | 100 | 100 |
+| requests accepted | 100 per 100 cycles | not met: 79, worst 100-cycle window 76 (workload run, pending) | not met: 79, worst window 76 (pending) |
+| buffer line transfers | 100 per 100 cycles | 100 (WB burst into a drained buffer) | 100 |
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 (sign-off `goals`: passes) |
-| cells after synthesis | 1.5 x 96,000 | 85,181 (sign-off `size`) | 83,868 (sign-off `size`) |
+| cells after synthesis | 1.5 x 96,000 | 86,664 (run K's synthesis report; run J 85,181 at sign-off `size`) | 84,533 (run K; run J 83,868) |
 | coverage | 90% of lines and branches | passes (sign-off `coverage`) | passes (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | passes (sign-off `mutants`) |
 | power at the signed-off period | (figure only) | 98.6 mW (sign-off `power`, estimate) | 98.7 mW (sign-off `power`, estimate) |
 
-Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). One request a cycle holds for the workload run's mix. At one request a cycle, half reads and half whole-line writebacks, about 36 tracker entries would be live if every read missed the victim buffer (27.5 for the reads, 8.5 for the writebacks), against the 32 that the block has (specification, Entries and throughput). Reads may use only 24 of them, since 8 are reserved for writebacks, so such a miss-only mix falls to about 0.44 reads a cycle.
+Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). The workload run offers one request a cycle from two sockets, a RdUnique of a buffered line in even cycles and a whole-line writeback in odd ones, with the bench latencies of the interface specification (snoop answers 12 cycles after the snoop, WbData 12 cycles after the grant, CompAck 8 cycles after the data). It accepts 79 requests per 100 cycles, not 100. A read is allocated an entry only while more than eight are free, writeback entries counted, so reads and writebacks together hold about 23 entries, against the 25.5 that one request a cycle needs at these lifetimes (specification, Entries and throughput). With WbData one cycle after the grant the same run accepts 100 per 100. A mix of reads that all miss the buffer would reach about 0.39 reads a cycle by the same arithmetic; that figure is not measured.
 
 ## What is closed and what is open
 
 Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
-- RTL of every unit at full size, frozen at commit 16f1968, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The patch stage of run F (leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route) is kept behind `PATCH=1`.
+- RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 40631c6. Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so the registers behind clock gates are timed and repaired in `shift`, and a wide gate part's gate and its second copy sit at the centres of their halves (both new in run K).
+- Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
 - Both revisions of run J routed with no router violation in the frozen outline. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
 - Sign-off on run J's final databases: on both revisions every check passes but `clocks` (clock-pin slew at TT); the final revision's `frozen` and its own goal pass too. Among the passing checks are `slack`, `electrical`, `drc`, `lvs`, `rtl` on the final netlist, `equiv`, `gatesim`, `coverage`, `mutants`, `crossings`, `exceptions`, `constrained`, `sdc`, `ir` and `power` (runs/eighth_pass.rst).
 - Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
@@ -62,11 +65,12 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- Clock-pin slew at TT, base revision: 63.972 ps and 61.154 ps on two registers of `u_vb_tags.g_set[41].g_tag[2]`, below the second copy that the tree stage places beside a clock gate whose registers spread over more than 40 um. Those four registers still span 36 um, and the copy sits about 20 um from their centre. Earlier attempts at the tree's leaf slew are recorded (runs D, F, G, H); the next one belongs in the tree stage (split a part again while it is wider than about 30 um), which needs a new run from the tree stage. The final revision has the same miss on one register (61.672 ps, `u_vb_tags.g_set[59].g_tag[2].tag_q[17]`, 38 um from its split copy).
-- A clock leaf stage after the ECO (`make leaf`, `LEAF=1`; runs/leaf_stage.rst) moves clock gates whose registers read above 62 ps at SS to the centre of their registers and routes only their nets, and the nets beside them, around the kept wires. On run J's base revision it picked the gate of the failing pins, but its route has not ended without router markers (126 markers with every other wire kept; a wider rip-up of 9,433 nets was still in its passes when this was written), and the final revision's was not run. It is therefore off by default, and the final stage reads the ECO's database as in run J. Each try costs about 19 minutes of pin access over the whole design and up to 24 GB.
-- Setup and hold margins at sign-off on the base revision are a fraction of a picosecond (+0.153 ps, +0.069 ps): the ECO stops at a zero target on its own extraction.
+- A layout and sign-off of the present sources on both revisions (run K, see Status). Until then no layout figure above describes the mended RTL or the `shift` timing of the gated registers.
+- The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
+- Clock-pin slew at TT in run J, base revision: 63.972 ps and 61.154 ps on two registers of `u_vb_tags.g_set[41].g_tag[2]`, below the second copy that the tree stage places beside a clock gate whose registers spread over more than 40 um. Those four registers still span 36 um, and the copy sits about 20 um from their centre. Earlier attempts at the tree's leaf slew are recorded (runs D, F, G, H). The tree stage now places each half's gate at the centre of its registers, which run K tries. The final revision has the same miss on one register (61.672 ps, `u_vb_tags.g_set[59].g_tag[2].tag_q[17]`, 38 um from its split copy).
+- Setup and hold margins at sign-off on run J's base revision are a fraction of a picosecond (+0.153 ps, +0.069 ps): the ECO stops at a zero target on its own extraction.
 - `make signoff` end to end: measured in parts in run J, it does not fit in seven hours on this machine. Synthesis to global routing takes about 2 h for both revisions side by side; the two detailed routes must take turns (two at once left 4 GB of 48 GB free), about 2 h each with pin access; each sign-off run takes about 2 h 40 min, most of it the exception audit. One run is about 9 h 30 min.
-- Hold cells: the tree and its repair add 9,796 cells in `func` on the base revision (7,518 for scan links across leaf nets) and 9,654 on the final revision.
+- Hold cells in run J: the tree and its repair add 9,796 cells in `func` on the base revision (7,518 for scan links across leaf nets) and 9,654 on the final revision.
 
 ## Tools
 
