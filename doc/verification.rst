@@ -160,8 +160,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        least one RspIWb and ten crossings must occur. In the cases with
        partial masks every write beat crosses the pins 12 cycles after its
        command, so the crossing's data must wait for the beat too. Then the
-       second WB, merge base, WB during read, overtaken answer and entry 25
-       cases below.
+       second WB, merge base, WB during read, overtaken answer, entry 25
+       and paired drains cases below.
      - R2, R3, R5, R8 (base revision), R17, m1
    * - chain
      - A second read of a line before the first one's CompAck, with a WB
@@ -503,6 +503,18 @@ on the pipeline's timing, which its comment in the bench states.
        ready cycles as beats would retire at most seven writes here, so the
        drains would stop after at most eleven.
      - ``pin_beat_accept``
+   * - paired drains
+     - crossing
+     - Ten reads of socket 0 hit lines that sockets 1 and 2 hold in M and
+       take the even entries 0 to 18, while ``mc_cmd_ready`` and
+       ``mc_wdata_ready`` are held low. Each owner writes its lines back
+       across the reads. Socket 1's eight crossing drains fill the port's
+       skid buffers, the drain slots and the drain engine's request, and
+       three wait. Socket 2's WbData for the lines of entries 0 and 2 comes
+       200 cycles after its grants, so those two drains then wait together
+       below the last entry taken. Once the port runs, every line must be
+       written to memory as itself and reach its reader.
+     - ``u_drain_pick``, bit 2 of the lower pick
 
 Final revision cases
 ^^^^^^^^^^^^^^^^^^^^

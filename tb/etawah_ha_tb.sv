@@ -1214,6 +1214,65 @@ module etawah_ha_tb;
       fail("bench: no crossing read took entry 25");
   endtask
 
+  // Ten crossing reads of lines that hit take the even entries 0 to 18 while the memory port is
+  // held. Socket 1 writes back the lines of entries 4 to 18 at once, and their drains fill the
+  // port's skid buffers, the drain slots and the engine's request, with three left waiting.
+  // Socket 2's WbData for the lines of entries 0 and 2 comes 200 cycles behind its grants, so
+  // both drains then wait below the last one taken. Each line must be drained as itself and
+  // reach its reader once the port runs again.
+  task automatic crossing_drains_wait_together();
+    line_t  lines[10];
+    longint data_at;
+    int     waited;
+
+    wait_idle();
+    set_ctrl(8'h07, 1'b0);
+    foreach (lines[k]) begin
+      lines[k] = region_line(53, 64 * k + k + 1);
+      sockets[k < 2 ? 2 : 1].read(lines[k], OP_RD_UNIQUE);
+    end
+    wait_idle();
+    foreach (lines[k])
+      sockets[k < 2 ? 2 : 1].store(lines[k]);
+
+    set_timing(1, 30, 30, 8, 8);
+    set_timing(2, 30, 30, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+    set_grant_timing(2, 1, 1, 200, 200);
+    knobs.cmd_ready_pct = 0;
+    knobs.wdata_ready_pct = 0;
+    foreach (lines[k])
+      sockets[0].read(lines[k], OP_RD_UNIQUE);
+    waited = 0;
+    foreach (lines[k])
+      while (!reference.read_started(lines[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("read of %s did not start", hex_line(lines[k])));
+      end
+    foreach (lines[k])
+      if (reference.snoop_entry_of[lines[k]] != 2 * k)
+        fail($sformatf("bench: read of %s took entry %0d, expected %0d", hex_line(lines[k]),
+                       reference.snoop_entry_of[lines[k]], 2 * k));
+    foreach (lines[k])
+      sockets[k < 2 ? 2 : 1].writeback(lines[k]);
+    cycles(300);
+
+    knobs.cmd_ready_pct = 100;
+    knobs.wdata_ready_pct = 100;
+    foreach (lines[k]) begin
+      wait_data(0, lines[k], data_at);
+      if (!reference.grant_crossed[lines[k]])
+        fail($sformatf("WB of %s was not granted into the read's entry", hex_line(lines[k])));
+    end
+    wait_idle();
+    set_timing(1, 12, 12, 8, 8);
+    set_timing(2, 12, 12, 8, 8);
+    set_grant_timing(2, 1, 1, 1, 1);
+    set_ctrl(8'h03, 1'b0);
+  endtask
+
   task automatic test_crossing();
     int     index;
     longint rsp_i_wb_start;
@@ -1270,8 +1329,9 @@ module etawah_ha_tb;
           index++;
         end
 
-    // a crossing read in entry 25
+    // a crossing read in entry 25, and two crossing drains waiting together
     crossing_in_entry_25();
+    crossing_drains_wait_together();
 
     note($sformatf("%0d WBs granted into read entries, %0d RspIWb answers", reference.crossings - crossings_start,
                    sockets[1].rsp_i_wb_sent - rsp_i_wb_start));

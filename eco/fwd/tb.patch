@@ -135,7 +135,7 @@
    endtask
  
    // The owner answers RspSData, keeps O and writes back with an empty or one-lane mask, on a
-@@ -1260,6 +1381,10 @@
+@@ -1319,6 +1440,10 @@
        merge_base_case(i, i % 2 == 0);
      for (int i = 0; i < 3; i++)
        wb_during_read_case(i);
