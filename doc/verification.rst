@@ -194,8 +194,8 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        (the first cycles with a credit) and a register read in the cycle
        after the credits are back; then three four-cycle resets, shorter
        than an ``hclk`` period, meeting a register write; then the one-cycle
-       reset case below. The sockets stop at every reset and start again
-       once ``CTRL.present`` is set back to four sockets.
+       reset and late release cases below. The sockets stop at every reset
+       and start again once ``CTRL.present`` is set back to four sockets.
      - R10, R19, m6
    * - ahb_reset
      - ``hresetn`` six times while traffic runs, each meeting a register
@@ -515,6 +515,17 @@ on the pipeline's timing, which its comment in the bench states.
        below the last entry taken. Once the port runs, every line must be
        written to memory as itself and reach its reader.
      - ``u_drain_pick``, bit 2 of the lower pick
+   * - late release
+     - core_reset
+     - 36 writes to ``WATERMARK``, each taken at ``hclk`` edge 1 to 6
+       after ``rst_n`` rises, with the release at six phases of ``hclk``
+       (0.3 to 4.3 ns after an edge). From edge 3 on, the AHB side's own
+       copy of ``rst_n`` is released while the core still shows its reset
+       for 16 cycles. Each write must end within 100 ``hclk`` cycles, with
+       ERROR or OKAY as the interface specification allows (Clocks, resets
+       and modes), and ``WATERMARK`` must then read the written value after
+       an OKAY and the reset value after an ERROR.
+     - ``u_core_reset_sync`` of the AHB slave
 
 Final revision cases
 ^^^^^^^^^^^^^^^^^^^^

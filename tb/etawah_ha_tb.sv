@@ -2105,6 +2105,67 @@ module etawah_ha_tb;
     cycles(300);
     stop_traffic();
     wait_idle();
+    access_after_release();
+  endtask
+
+  // A WATERMARK write is taken at hclk edge 1 to 6 after rst_n rises, with the release at six
+  // phases of hclk. From edge 3 on the AHB side's own copy of the core reset has ended, while the
+  // core still shows its reset. Each write must end within 100 hclk cycles, and one that ends
+  // with ERROR must not have been performed.
+  task automatic access_after_release();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] written;
+    result_e     result;
+    bit          done;
+    realtime     taken;
+    int          errors;
+
+    errors = 0;
+    for (int phase = 0; phase < 6; phase++)
+      for (int edge_after = 1; edge_after <= 6; edge_after++) begin
+        written = {7'd0, 9'(8 * phase + edge_after), 7'd0, 9'(100 + 8 * phase + edge_after)};
+        reset_traffic();
+        cycles(4);
+
+        // rst_n rises 0.3 to 4.3 ns after an hclk edge, and the address phase is driven at the
+        // falling edge before edge edge_after
+        @(posedge hclk);
+        #(0.3);
+        fork
+          begin
+            #(0.8 * real'(phase));
+            rst_n = 1'b1;
+          end
+        join_none
+        repeat (edge_after - 1) @(posedge hclk);
+        done = 1'b0;
+        fork
+          begin
+            reg_access(1'b1, REG_WATERMARK, written, unused, result);
+            done = 1'b1;
+          end
+        join_none
+        for (int waited = 0; !done; waited++) begin
+          if (waited > 100)
+            fail($sformatf("write to WATERMARK taken at hclk edge %0d after the core release still waits after 100 hclk cycles",
+                           edge_after));
+          @(posedge hclk);
+        end
+        taken = access_taken_at - core_release_time;
+        if (result == RESULT_ERROR)
+          errors++;
+        else if (result != RESULT_OKAY)
+          fail($sformatf("write to WATERMARK taken %0.1f ns after the core release ended %s", taken, result.name()));
+
+        wait (!core_in_reset);
+        wait_edge(release_edge + 16);
+        reg_read(REG_WATERMARK, value);
+        if (value != (result == RESULT_OKAY ? written : WATERMARK_RESET))
+          fail($sformatf("WATERMARK reads 0x%08h after a write taken %0.1f ns after the core release ended %s",
+                         value, taken, result.name()));
+      end
+    note($sformatf("%0d of 36 writes taken 1 to 6 hclk edges after the core release ended with ERROR", errors));
   endtask
 
   // The sockets stop at the core reset and start again only once CTRL.present is set again,
