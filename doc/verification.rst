@@ -236,12 +236,13 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
      - Four sockets, 48 lines of which 24 share three sets, starting
        owned, shared or invalid; random latencies, credits, credit delays,
        ready and stalls; watermark and ``drain_all`` changes; 12,000
-       cycles. Then the lent data credits case below.
+       cycles. Then the lent data credits and slow command port cases
+       below.
      - m1, all
    * - random, seed 2
      - As seed 1, with memory returns 150 to 260 cycles late, behind the
        dirty answers and CompAcks, and more dirty lines; 10,000 cycles, then
-       the lent data credits case.
+       the lent data credits and slow command port cases.
      - R2
 
 The twelve runs take about 19 s together in ``make sim`` (16.6 s with the
@@ -526,6 +527,16 @@ on the pipeline's timing, which its comment in the bench states.
        and modes), and ``WATERMARK`` must then read the written value after
        an OKAY and the reset value after an ERROR.
      - ``u_core_reset_sync`` of the AHB slave
+   * - slow command port
+     - random
+     - After the lent data credits, ``mc_cmd_ready`` is 1 in one cycle of
+       25, and the four sockets read 200 lines that no socket holds. Every
+       read misses, 24 reads hold entries, and an entry that is freed takes
+       the next read at once. A read may see at most 64 other read commands
+       between its snoop and its own read command. Served in turn, each of
+       the 31 other entries would send at most once ahead of it, and the
+       bound is twice that.
+     - ``turn_q`` of ``u_mem_pick``, bit 22
 
 Final revision cases
 ^^^^^^^^^^^^^^^^^^^^

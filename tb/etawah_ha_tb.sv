@@ -2919,6 +2919,25 @@ module etawah_ha_tb;
     reference.ready_flit_bound = 0;
     note($sformatf("lent data credits: at most %0d other data flits left while a read was ready",
                    reference.ready_flits_worst));
+
+    // The memory controller takes a command in one cycle of 25 while the sockets read 200 lines
+    // that nobody holds, so every read misses, the tracker holds 24 reads, and an entry that is
+    // freed takes the next read at once. Served in turn, each of the 31 other entries sends at
+    // most one read command ahead of a started read, and we allow twice that between its snoop
+    // and its own read command.
+    knobs.cmd_ready_period = 25;
+    knobs.mem_latency_min = 10;
+    knobs.mem_latency_max = 20;
+    for (int s = 0; s < sockets_used; s++)
+      set_timing(s, 1, 3, 1, 3);
+    reference.read_command_bound = 2 * ENTRIES;
+    for (int i = 0; i < 200; i++)
+      sockets[i % sockets_used].read(region_line(52, i), i % 3 == 0 ? OP_RD_SHARED : OP_RD_UNIQUE);
+    wait_idle();
+    reference.read_command_bound = 0;
+    knobs.cmd_ready_period = 0;
+    note($sformatf("slow command port: at most %0d other read commands went out while a read waited",
+                   reference.read_commands_worst));
   endtask
 
   // MAIN

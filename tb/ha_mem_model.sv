@@ -140,7 +140,10 @@ module ha_mem_model
       mc_rdata_tag <= '0;
       mc_rdata_poison <= 1'b0;
     end else begin
-      mc_cmd_ready <= chance(knobs.cmd_ready_pct);
+      if (knobs.cmd_ready_period > 0)
+        mc_cmd_ready <= (edge_count + 1) % longint'(knobs.cmd_ready_period) == 0;
+      else
+        mc_cmd_ready <= chance(knobs.cmd_ready_pct);
       // A lagging beat crosses the pins only once its command has waited beat_lag cycles.
       mc_wdata_ready <= chance(knobs.wdata_ready_pct) &&
                         (!knobs.wdata_ready_after_valid || mc_wdata_valid) &&

@@ -136,6 +136,10 @@ package ha_ref_model;
     longint         fill_reads;
     int             ready_flit_bound = 0;  // when not 0, data flits that may pass a ready read
     longint         ready_flits_worst = 0;
+    int             read_command_bound = 0;  // when not 0, read commands that may pass a started read
+    longint         read_commands_worst = 0;
+    longint         read_commands;
+    longint         read_commands_at_snoop[int];
 
     function new();
       present = 8'h03;
@@ -148,6 +152,7 @@ package ha_ref_model;
       crossings = 0;
       dirty_answers = 0;
       fill_reads = 0;
+      read_commands = 0;
       clear_transactions();
     endfunction
 
@@ -528,6 +533,7 @@ package ha_ref_model;
       reads[id].served_at_ready = reads_served;
       reads[id].entry = entry;
       reads[id].snoop_mask = mask;
+      read_commands_at_snoop[id] = read_commands;
       snoop_edge_of[line] = edge_count;
       snoop_entry_of[line] = entry;
       count_started_reads(line);
@@ -927,6 +933,21 @@ package ha_ref_model;
         tag_owner_kind[tag] = kind;
         tag_owner[tag] = owner;
         line_reading[line] = 1'b1;
+
+        // read commands sent since the read's snoop
+        if (kind == OWNER_READ && read_commands_at_snoop.exists(owner)) begin
+          longint passed;
+          passed = read_commands - read_commands_at_snoop[owner];
+          if (read_command_bound > 0) begin
+            if (passed > longint'(read_command_bound))
+              fail($sformatf("memory read of %s for socket %0d passed by %0d other read commands since its snoop, more than %0d",
+                             hex_line(line), reads[owner].socket, passed, read_command_bound));
+            if (passed > read_commands_worst)
+              read_commands_worst = passed;
+          end
+          read_commands_at_snoop.delete(owner);
+        end
+        read_commands++;
       end else begin
         fail($sformatf("memory command opcode %0d", command[1:0]));
       end

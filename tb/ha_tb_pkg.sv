@@ -243,6 +243,7 @@ package ha_tb_pkg;
     bit noise;                            // random values on idle and ignored input fields
     int mem_latency_min, mem_latency_max;
     int cmd_ready_pct, wdata_ready_pct;
+    int cmd_ready_period;                 // when not 0, mc_cmd_ready only in one cycle of this many
     int idle_rdata_noise;
     bit hold_credit_returns;              // the mesh stop keeps the outbound credits it takes
     int beat_lag;                         // when not 0, each beat is taken this many cycles after its command
@@ -254,7 +255,7 @@ package ha_tb_pkg;
   bench_knobs_t knobs = '{req_out_credits: 15, rsp_out_credits: 15, dat_out_credits: 15,
                          credit_delay_min: 1, credit_delay_max: 1, inbound_stall_pct: 0,
                          noise: 1'b1, mem_latency_min: 40, mem_latency_max: 40,
-                         cmd_ready_pct: 100, wdata_ready_pct: 100, idle_rdata_noise: 1,
+                         cmd_ready_pct: 100, wdata_ready_pct: 100, cmd_ready_period: 0, idle_rdata_noise: 1,
                          hold_credit_returns: 0, beat_lag: 0, wdata_ready_after_valid: 0,
                          request_slots: 0, dat_out_lent: 0};
 

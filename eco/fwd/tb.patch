@@ -156,7 +156,7 @@
      longint         ack_edge_of[line_t];
      longint         mem_return_edge_of[line_t];
      longint         write_edge_of[line_t];
-@@ -664,18 +665,10 @@
+@@ -670,18 +671,10 @@
            fail($sformatf("data for %s to socket %0d before the earlier read by socket %0d completed",
                           hex_line(line), socket, reads[earlier].socket));
        end
@@ -176,7 +176,7 @@
        end else if (reads[id].mem_read && !reads[id].dirty_answer && !reads[id].mem_returned) begin
          fail($sformatf("data for %s sent before its memory data returned", hex_line(line)));
        end
-@@ -729,6 +722,7 @@
+@@ -735,6 +728,7 @@
        reads[id].answered[socket] = 1'b1;
        reads[id].answered_wb[socket] = with_wb;
        reads[id].last_answer_edge = edge_count;
@@ -184,7 +184,7 @@
        if (shared)
          reads[id].shared = 1'b1;
        if (dirty) begin
-@@ -900,8 +894,10 @@
+@@ -906,8 +900,10 @@
              owner = id;
              kind = OWNER_WB;
            end
