@@ -245,10 +245,11 @@ names them ``test=workload``, ``test=random,seed=2`` and so on.
        the lent data credits and slow command port cases.
      - R2
 
-The twelve runs take about 19 s together in ``make sim`` (16.6 s with the
-bench of commit 20aa35c on the same machine), and none takes more than
-4 s, against a limit of 40 s. Sign-off allows no
-more than twelve runs, so new cases join an existing run.
+The twelve runs of the bench of commit 79e6de9 take 19.2 s together in
+``make sim`` and 20.9 s in ``make fwd-sim`` (16.6 s with the bench of
+commit 20aa35c on the same machine), and none takes more than 4.1 s,
+against a limit of 40 s. Sign-off allows no more than twelve runs, so new
+cases join an existing run.
 
 Conflict and reset cases
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -764,6 +765,14 @@ mutants``) gives these results.
      - 30 of 30
      - 20 of 20
      - 0
+   * - af7c2ab, RTL of af7c2ab
+     - 27 of 30
+     - 20 of 20
+     - 3
+   * - 79e6de9, RTL of af7c2ab
+     - 30 of 30
+     - 20 of 20
+     - 0
 
 The bars are 26 of 30 and 14 of 20. Each survivor of the two earlier runs
 changed an output that no run looked at, and each now has a check of that
@@ -839,6 +848,64 @@ the entry 25 case's lines to regions and sets that the final revision's
 cases leave alone, and the two mutant copies fail there with the same
 lines. The final revision's bench (``make fwd-sim``) runs the new cases
 too, and all its twelve runs pass.
+
+The RTL of af7c2ab, which takes sends, memory reads, crossing drains and
+frees in turn, left three survivors outside the control draw:
+
+* Bit 2 of the lower pick of ``u_drain_pick`` stuck at 1 grants entry 2
+  beside entry 0 or 1 when no crossing drain waits above the last one
+  taken. The drain engine then writes one line under the OR of both
+  entries' lines and ways, and the lower entry is never drained. This
+  mutant exists in the base revision only, because the final revision has
+  no crossing drains.
+* The second stage of the AHB slave's synchronizer of the core's reset
+  state stuck at 0 hides the core's reset from the AHB side. An access
+  taken once the AHB side's own copy of ``rst_n`` is released (from the
+  third ``hclk`` edge after the release), while the core still shows its
+  reset, then raises its request. The core holds its reset state while it
+  sees the request high, and the access never ends.
+* Bit 22 of ``turn_q`` of ``u_mem_pick`` stuck at 1 in the upper pick lets
+  entry 22 go ahead of every waiting entry once the turn has passed it.
+  The order of memory reads of different lines is free, and only the wait
+  shows at the ports. With a slow command port and a full tracker,
+  entries 22 to 30 are freed and take new reads before the turn comes
+  round, and the reads below entry 22 wait until the reads stop. The
+  interface specification gives no bound for it, and the slow command
+  port case judges the wait as the lent data credits case does.
+
+Each now has a case (paired drains, late release and slow command port).
+We built the bench with each mutant applied to a copy of the RTL of
+af7c2ab outside the repository, and the second and third also to a copy
+of the final revision's RTL, and ran the run that holds the case. The
+same runs pass on the RTL as it stands, on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - copy of the RTL with the mutant
+     - RTL of af7c2ab
+   * - ``u_drain_pick``, bit 2 of the lower pick
+     - crossing
+     - fail: memory write of 0xd76ca810c0, which the block never received
+       dirty (cycle 13503, the OR of the lines of entries 0 and 2)
+     - pass
+   * - ``u_core_reset_sync`` of the AHB slave, second stage stuck at 0
+     - core_reset
+     - fail: write to ``WATERMARK`` taken at ``hclk`` edge 3 after the core
+       release still waits after 100 ``hclk`` cycles (cycle 8379, final
+       revision 8375)
+     - pass, 32 of 36 writes end with ERROR (31 on the final revision)
+   * - ``turn_q[22]`` of ``u_mem_pick`` stuck at 1
+     - random, seeds 1 and 2
+     - fail: a read passed by 172 other read commands since its snoop
+       (seed 1) and by 150 (seed 2), 170 and 170 on the final revision
+     - pass, at most 22 and 23 (final revision 22 and 22)
+
+Sign-off's mutant check of the bench of 79e6de9 then found all 30 caught,
+the three former survivors by the crossing, core_reset and random
+(seed 2) runs, and no survivor left (827 s on four cores).
 
 Sign-off's coverage check (``--only coverage``) reaches 100% of the RTL's
 lines (1,060 of 1,060) and 99.2% of its branches (389 of 392) over the
