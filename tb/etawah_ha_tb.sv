@@ -1214,6 +1214,65 @@ module etawah_ha_tb;
       fail("bench: no crossing read took entry 25");
   endtask
 
+  // Ten crossing reads of lines that hit take the even entries 0 to 18 while the memory port is
+  // held. Socket 1 writes back the lines of entries 4 to 18 at once, and their drains fill the
+  // port's skid buffers, the drain slots and the engine's request, with three left waiting.
+  // Socket 2's WbData for the lines of entries 0 and 2 comes 200 cycles behind its grants, so
+  // both drains then wait below the last one taken. Each line must be drained as itself and
+  // reach its reader once the port runs again.
+  task automatic crossing_drains_wait_together();
+    line_t  lines[10];
+    longint data_at;
+    int     waited;
+
+    wait_idle();
+    set_ctrl(8'h07, 1'b0);
+    foreach (lines[k]) begin
+      lines[k] = region_line(53, 64 * k + k + 1);
+      sockets[k < 2 ? 2 : 1].read(lines[k], OP_RD_UNIQUE);
+    end
+    wait_idle();
+    foreach (lines[k])
+      sockets[k < 2 ? 2 : 1].store(lines[k]);
+
+    set_timing(1, 30, 30, 8, 8);
+    set_timing(2, 30, 30, 8, 8);
+    set_grant_timing(1, 1, 1, 1, 1);
+    set_grant_timing(2, 1, 1, 200, 200);
+    knobs.cmd_ready_pct = 0;
+    knobs.wdata_ready_pct = 0;
+    foreach (lines[k])
+      sockets[0].read(lines[k], OP_RD_UNIQUE);
+    waited = 0;
+    foreach (lines[k])
+      while (!reference.read_started(lines[k])) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("read of %s did not start", hex_line(lines[k])));
+      end
+    foreach (lines[k])
+      if (reference.snoop_entry_of[lines[k]] != 2 * k)
+        fail($sformatf("bench: read of %s took entry %0d, expected %0d", hex_line(lines[k]),
+                       reference.snoop_entry_of[lines[k]], 2 * k));
+    foreach (lines[k])
+      sockets[k < 2 ? 2 : 1].writeback(lines[k]);
+    cycles(300);
+
+    knobs.cmd_ready_pct = 100;
+    knobs.wdata_ready_pct = 100;
+    foreach (lines[k]) begin
+      wait_data(0, lines[k], data_at);
+      if (!reference.grant_crossed[lines[k]])
+        fail($sformatf("WB of %s was not granted into the read's entry", hex_line(lines[k])));
+    end
+    wait_idle();
+    set_timing(1, 12, 12, 8, 8);
+    set_timing(2, 12, 12, 8, 8);
+    set_grant_timing(2, 1, 1, 1, 1);
+    set_ctrl(8'h03, 1'b0);
+  endtask
+
   task automatic test_crossing();
     int     index;
     longint rsp_i_wb_start;
@@ -1270,8 +1329,9 @@ module etawah_ha_tb;
           index++;
         end
 
-    // a crossing read in entry 25
+    // a crossing read in entry 25, and two crossing drains waiting together
     crossing_in_entry_25();
+    crossing_drains_wait_together();
 
     note($sformatf("%0d WBs granted into read entries, %0d RspIWb answers", reference.crossings - crossings_start,
                    sockets[1].rsp_i_wb_sent - rsp_i_wb_start));
@@ -2045,6 +2105,67 @@ module etawah_ha_tb;
     cycles(300);
     stop_traffic();
     wait_idle();
+    access_after_release();
+  endtask
+
+  // A WATERMARK write is taken at hclk edge 1 to 6 after rst_n rises, with the release at six
+  // phases of hclk. From edge 3 on the AHB side's own copy of the core reset has ended, while the
+  // core still shows its reset. Each write must end within 100 hclk cycles, and one that ends
+  // with ERROR must not have been performed.
+  task automatic access_after_release();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] written;
+    result_e     result;
+    bit          done;
+    realtime     taken;
+    int          errors;
+
+    errors = 0;
+    for (int phase = 0; phase < 6; phase++)
+      for (int edge_after = 1; edge_after <= 6; edge_after++) begin
+        written = {7'd0, 9'(8 * phase + edge_after), 7'd0, 9'(100 + 8 * phase + edge_after)};
+        reset_traffic();
+        cycles(4);
+
+        // rst_n rises 0.3 to 4.3 ns after an hclk edge, and the address phase is driven at the
+        // falling edge before edge edge_after
+        @(posedge hclk);
+        #(0.3);
+        fork
+          begin
+            #(0.8 * real'(phase));
+            rst_n = 1'b1;
+          end
+        join_none
+        repeat (edge_after - 1) @(posedge hclk);
+        done = 1'b0;
+        fork
+          begin
+            reg_access(1'b1, REG_WATERMARK, written, unused, result);
+            done = 1'b1;
+          end
+        join_none
+        for (int waited = 0; !done; waited++) begin
+          if (waited > 100)
+            fail($sformatf("write to WATERMARK taken at hclk edge %0d after the core release still waits after 100 hclk cycles",
+                           edge_after));
+          @(posedge hclk);
+        end
+        taken = access_taken_at - core_release_time;
+        if (result == RESULT_ERROR)
+          errors++;
+        else if (result != RESULT_OKAY)
+          fail($sformatf("write to WATERMARK taken %0.1f ns after the core release ended %s", taken, result.name()));
+
+        wait (!core_in_reset);
+        wait_edge(release_edge + 16);
+        reg_read(REG_WATERMARK, value);
+        if (value != (result == RESULT_OKAY ? written : WATERMARK_RESET))
+          fail($sformatf("WATERMARK reads 0x%08h after a write taken %0.1f ns after the core release ended %s",
+                         value, taken, result.name()));
+      end
+    note($sformatf("%0d of 36 writes taken 1 to 6 hclk edges after the core release ended with ERROR", errors));
   endtask
 
   // The sockets stop at the core reset and start again only once CTRL.present is set again,
@@ -2798,6 +2919,25 @@ module etawah_ha_tb;
     reference.ready_flit_bound = 0;
     note($sformatf("lent data credits: at most %0d other data flits left while a read was ready",
                    reference.ready_flits_worst));
+
+    // The memory controller takes a command in one cycle of 25 while the sockets read 200 lines
+    // that nobody holds, so every read misses, the tracker holds 24 reads, and an entry that is
+    // freed takes the next read at once. Served in turn, each of the 31 other entries sends at
+    // most one read command ahead of a started read, and we allow twice that between its snoop
+    // and its own read command.
+    knobs.cmd_ready_period = 25;
+    knobs.mem_latency_min = 10;
+    knobs.mem_latency_max = 20;
+    for (int s = 0; s < sockets_used; s++)
+      set_timing(s, 1, 3, 1, 3);
+    reference.read_command_bound = 2 * ENTRIES;
+    for (int i = 0; i < 200; i++)
+      sockets[i % sockets_used].read(region_line(52, i), i % 3 == 0 ? OP_RD_SHARED : OP_RD_UNIQUE);
+    wait_idle();
+    reference.read_command_bound = 0;
+    knobs.cmd_ready_period = 0;
+    note($sformatf("slow command port: at most %0d other read commands went out while a read waited",
+                   reference.read_commands_worst));
   endtask
 
   // MAIN
