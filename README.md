@@ -19,7 +19,7 @@ Release 1.0 is not made and `v1.0` is not tagged: a release allows nothing open,
 
 ## Targets
 
-Figures name the run that made them. All layout figures are run J's: `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst), of the RTL before the mends and of `shift` constraints that left the registers behind clock gates untimed, so they do not describe the present sources. Bench figures are from `make sim` and `make fwd-sim` at commit 40631c6 (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command's complete run on run J's final database: the release run for the base revision, the recorded run for the final revision.
+Figures name the run that made them. All layout figures are run J's: `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst), of the RTL before the mends and of `shift` constraints that left the registers behind clock gates untimed, so they do not describe the present sources. Bench figures are from `make sim` and `make fwd-sim` at commit 645a0ca (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command's complete run on run J's final database: the release run for the base revision, the recorded run for the final revision.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
@@ -54,7 +54,7 @@ Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload
 Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
-- RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 40631c6. Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
+- RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 645a0ca. The mutant draw on the mended RTL left three survivors, each now caught by a case at the ports (all 30 caught by `signoff run --only mutants` on the RTL and bench of commit 645a0ca). Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
 - Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so the registers behind clock gates are timed and repaired in `shift`, and a wide gate part's gate and its second copy sit at the centres of their halves (both new in run K).
 - Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
 - Both revisions of run J routed with no router violation in the frozen outline. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
