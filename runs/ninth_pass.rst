@@ -1,0 +1,111 @@
+Ninth pass: run K
+=================
+
+Run K is ``make signoff THREADS=4`` started at 23:16 from a clean
+checkout of commit f1dbdd5 in an empty build folder, on a newly
+provisioned machine (15 cores, 48 GB). Detailed routes run at the
+default ``ROUTE_THREADS=12``. It is the first layout of the mended RTL
+(four port-rule mends, commits 723319d to af7c2ab) and the first with
+two changes to the flow:
+
+- The ``shift`` constraints no longer hold ``test_mode`` at 1. OpenSTA
+  passes no clock edge through an ICG whose SE is a constant 1, so in
+  run J about four fifths of the registers were untimed in ``shift``, in
+  sign-off as well as in the flow's own checks. ``test_mode`` is now
+  timed as a test input, and the tree, global-route and ECO stages
+  repair hold in ``shift`` on the same file that sign-off reads.
+- The tree stage's second copy of a wide gate part no longer sits beside
+  its gate. Gate and copy each move to the centre of their own half of
+  the registers, since run J's only sign-off miss (64 ps of clock-pin
+  slew at TT) came from a copy 20 um from its registers, with 30 ps of
+  it on the copy's own leaf wire (runs/leaf_stage.rst).
+
+The bench of commit f1dbdd5 is the one before the port rule cases and
+the workload run at the specification's latencies; those came after the
+run started and change no file that the layout reads.
+
+Course of the run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base revision
+     - final revision
+   * - synthesis, floorplan, placement, scan (both side by side)
+     - 23:16 to 23:53
+     - 23:16 to 23:53
+   * - tree stage
+     - 23:53 to 00:30
+     - 23:53 to 00:29
+   * - global route, second repair
+     - 00:30 to 01:44
+     - 00:29 to 01:45
+   * - detailed route
+     - from 01:50 (route lock taken first)
+     - waits for the route lock
+
+Figures up to global routing
+----------------------------
+
+.. code-block:: text
+
+                                      base revision       final revision
+   cells after synthesis              86,664              84,533
+   flip-flops after synthesis         25,308              25,153
+   placement: utilization             47.9%               47.1%
+   placement: setup WNS / hold, SS/FF +0.2 / +9.6 ps      +0.6 / +9.4 ps
+   tree: gate copies, wide parts      1,729 and 239       1,731 and 237
+   tree: hold cells func / shift      9,676 / 19          9,353 / 33
+   tree: setup WNS / TNS              -25.6 / -31.8 ps    +0.4 / 0.0 ps
+   global route: WNS / TNS            -128.2 / -1,222 ps  -239.1 / -962 ps
+   second repair: WNS / TNS           -0.3 / -0.3 ps      0.0 / 0.0 ps
+   second repair: rounds              1                   2
+   hold at FF after second repair     +8.5 ps             +8.7 ps
+   overflow                           0                   0
+
+The mends add 1,483 cells and 170 flip-flops to synthesis (85,181 and
+25,138 in run J). Most of it is the turn-taking picks over tracker
+entries. Each pick is a masked and an unmasked first-one pick side by
+side, nine levels of two-input logic against six, and a synthesis of the
+block alone had put the memory command registers at -8.2 ps against
++141.0 ps before. At placement the block met setup, so the picks did not
+set the worst paths.
+
+Timing the registers behind clock gates in ``shift`` cost little: the
+tree's hold repair in ``shift`` added 19 and 33 cells, against 9,676
+and 9,353 in ``func``. The landing check's ``check_setup`` now runs in
+full in both modes and is clean on a trial global placement of the RTL
+before the mends.
+
+Global routing read far worse than in run J (base -128.2 ps against
+-53.0, final revision -239.1 against -2.5). The worst paths end at the
+enables of the buffer tag gates, whose copies spread over most of the
+tag array. A gate with eight or fewer copies gets no enable tree of its
+own, so its enable net is buffered by design repair alone. In the final
+revision's worst path (``u_vb_tags.g_set[34].g_tag[1]``) the enable
+logic sits at x = 48 um and the six copies between x = 96 and 220 um, and
+one wire buffer drove 145 fF with a 432 ps stage after it:
+
+.. code-block:: text
+
+     5  145.4   35.9   36.4 1160.8 v wire25252/Y (BUFx8_ASAP7_75t_SL)
+     2    8.1   60.2  432.2 1593.0 v wire25248/Y (BUFx12f_ASAP7_75t_SL)
+                60.4    3.4 1596.3 v u_vb_tags.g_set[34].g_tag[1].u_tag_gate.u_icg_5_3/ENA (ICGx5_ASAP7_75t_SL)
+                            -239.1   slack (VIOLATED)
+
+The second repair, which repairs design on the final global routes
+before timing, took both revisions back to within a third of a
+picosecond, so the flow was left as it is. Whether the moved gates of
+wide parts lengthened these enable nets was not measured: the gate and
+its split copy move by half the width of their part at most, and the
+nets in question reach over more than 100 um.
+
+Not yet run
+-----------
+
+Detailed routing, the ECO, the final stage and sign-off of both
+revisions had not ended when this record was written. The clock-pin
+slew at TT, which the tree's change is meant to fix, is therefore not
+yet measured on run K, and run J's figures stay in the README.
