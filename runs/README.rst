@@ -387,12 +387,12 @@ give.
      - 126 after 64 iterations (kept wires only); wider rip-up not finished
      - 52.3%
    * - `ninth_pass <ninth_pass.rst>`_, run K, base revision, ``make signoff`` on a clean checkout of commit f1dbdd5 (mended RTL)
-     - global route, second repair
+     - global route, second repair; detailed route
      - -0.3
      - -0.3
      - +8.5
      - 0
-     - --
+     - 0 after 10 iterations
      - 47.9% at placement
    * - `ninth_pass <ninth_pass.rst>`_, run K, final revision
      - global route, second repair

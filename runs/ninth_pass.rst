@@ -43,8 +43,8 @@ Course of the run
      - 00:30 to 01:44
      - 00:29 to 01:45
    * - detailed route
-     - from 01:50 (route lock taken first)
-     - waits for the route lock
+     - 01:50 to about 03:15, 0 markers after 10 iterations
+     - waits for the route lock until the base revision's ends
 
 Figures up to global routing
 ----------------------------
@@ -102,10 +102,22 @@ wide parts lengthened these enable nets was not measured: the gate and
 its split copy move by half the width of their part at most, and the
 nets in question reach over more than 100 um.
 
+Detailed routing (base revision)
+--------------------------------
+
+The base revision's detailed route ended with no marker after ten
+iterations, 1 h 20 min at 12 threads, peak 25.0 GB:
+
+.. code-block:: text
+
+   iteration:  0       1       2       3    4   5   6   7   8   9
+   markers:    54,647  12,701  10,834  663  88  22  14  13  13  0
+
 Not yet run
 -----------
 
-Detailed routing, the ECO, the final stage and sign-off of both
-revisions had not ended when this record was written. The clock-pin
+The base revision's ECO, final stage and sign-off, and the final
+revision's detailed route, ECO, final stage and sign-off had not ended
+when this record was written. The clock-pin
 slew at TT, which the tree's change is meant to fix, is therefore not
 yet measured on run K, and run J's figures stay in the README.

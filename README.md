@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the final revision's final database from run J, which is of the RTL before the mends.
 
-**Status: not signed off, and no release.** No layout of the present sources has been completed. Run K (runs/ninth_pass.rst), `make signoff` from a clean checkout of commit f1dbdd5, lays out both revisions of the mended RTL with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies; after the second repair at global routing the base revision reads -0.3 ps of setup and the final revision 0.0 ps, with hold at +8.5 and +8.7 ps and no overflow, and the base revision's detailed route was under way when these figures were last read. Detailed routing, the ECO, GDS and sign-off of run K have no result yet.
+**Status: not signed off, and no release.** No layout of the present sources has been completed. Run K (runs/ninth_pass.rst), `make signoff` from a clean checkout of commit f1dbdd5, lays out both revisions of the mended RTL with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies; after the second repair at global routing the base revision reads -0.3 ps of setup and the final revision 0.0 ps, with hold at +8.5 and +8.7 ps and no overflow, and the base revision's detailed route ended with no marker after 10 iterations. The ECO, GDS and sign-off of both revisions, and the final revision's detailed route, have no result yet.
 
 Run J (runs/eighth_pass.rst) is the last completed layout and sign-off. It built both revisions of the RTL before the mends with `make signoff` from commit 46ba8aa, and its `shift` constraints held `test_mode` at 1, so about four fifths of the registers (those behind clock gates) were untimed in `shift`, in sign-off's `shift` figures and in the `shift` hand-off views. Its figures below describe that layout, not the present sources.
 
