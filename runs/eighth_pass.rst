@@ -168,8 +168,8 @@ The complete run had printed PASS for ``lock``, ``size``,
 verdict then. Run J therefore has no SIGNOFF PASS, and no ``--record``
 row was written.
 
-The layout picture runs/etawah_ha_final.png is run J's base revision
-final database.
+The layout picture runs/etawah_ha_final.png was run J's base revision
+final database until run K's replaced it (runs/ninth_pass.rst).
 
 Hand-off views (base revision)
 ------------------------------

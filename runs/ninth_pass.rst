@@ -113,11 +113,92 @@ iterations, 1 h 20 min at 12 threads, peak 25.0 GB:
    iteration:  0       1       2       3    4   5   6   7   8   9
    markers:    54,647  12,701  10,834  663  88  22  14  13  13  0
 
+Second session: routes, ECO and GDS
+-----------------------------------
+
+The build folder of run K was kept on the same machine. The base
+revision's detailed route of the first session had ended its tenth
+iteration with no marker, but was stopped in its post-processing by the
+end of that session, before it wrote its database; every earlier stage
+of both revisions was kept. The checkout was moved to commit 83a8777,
+whose flow scripts, constraints, RTL, patches and design files equal
+f1dbdd5's (the bench, the documents and the records differ), so every
+stage up to the second repair was up to date by content.
+
+``make signoff THREADS=4`` started at 03:43 and took up the base
+revision's detailed route. Its make processes were then stopped, with
+the route left running, for two reasons. The sign-off runs must write
+the record (``--record``): runs/signoff.csv holds run J's figures, which
+the mends and the workload run at the specification's latencies have
+moved (79 requests per 100 cycles against 100, and slacks of a fraction
+of a picosecond), so a run that compares with it fails ``record``. And
+sign-off reads signoff/pending when it starts, so the clock-pin slew rows
+of run J had to be settled on the final database first. The rest ran as
+separate commands in the same checkout:
+
+.. code-block:: text
+
+   make fwd-final THREADS=4                                   (final revision, route to GDS)
+   make build/flow/final.gds THREADS=4                        (base revision, ECO to GDS)
+   make signoff-level THREADS=6 SIGNOFF_ARGS=--record         (base revision)
+   make fwd-signoff THREADS=8 SIGNOFF_ARGS=--record           (final revision)
+
+Base revision. The detailed route ran again from the second repair's
+database, 03:43 to 05:14, and repeated the first session's route marker
+for marker (12 threads): pin access 11 min 29 s, the route 1 h 17 min
+(12 h 50 min of processor time), peak 25.2 GB, 1,226,625 um of wire.
+
+The in-place ECO on the routed extraction:
+
+.. code-block:: text
+
+                                     routed   after ECO
+   func setup WNS, SS (ps)            -22.7       +0.2
+   func setup TNS, SS (ps)           -142.8        0.0
+   func hold WNS, FF (ps)              -8.6        0.0
+   shift setup WNS, SS (ps)          +259.5     +259.5
+   shift hold WNS, FF (ps)             -8.6        0.0
+   threshold swaps in place              35  (14 for setup, 21 for hold)
+   new, moved or removed cells            0
+
+The 29 setup endpoints were victim-buffer tag snapshot registers
+(``u_vb_tags.snap_tag_q``). Most of the hold swaps moved memory read-data
+pin registers (``u_mem_port.rdata_pin_q``) from L to R flavour. GDS at
+06:03.
+
+The project's own checks on the base revision's final database, from
+``make signoff-level`` beside the sign-off run:
+
+.. code-block:: text
+
+   clk at SS on final: insertion delay 340.1 ps, skew 75.2 ps over 25235 pins   PASS
+   clk at FF on final: insertion delay 255.0 ps, skew 69.1 ps over 25235 pins   PASS
+   PASS utilization 53.3 % within 42 to 56 %
+   PASS SLVT 6.3 % of 114657 cells, at most 25 %
+   SCAN SHIFT PASS: 17 chains, 1897 cycles
+   FOUR-STATE PASS: 12 control outputs known in 532 checks
+
+Insertion delay and skew are 8.1 ps and 3.3 ps later than run J's at SS
+and within 10 ps and 5 ps of their limits. The clock pins number 167 more
+than in run J's (25,068); synthesis of the mended RTL has 170 more
+flip-flops.
+
+Clock-pin slew at TT. Before the sign-off run, one OpenSTA session read
+the final database at TT with the ``func`` constraints, propagated
+clocks and the kit's extraction rules, the way the ECO extracts: the
+worst clock pin read 51.3 ps (``u_vb_tags.g_set[23].g_tag[2].tag_q[15]``),
+against 63.972 ps on sign-off's extraction in run J. That session is
+not a project check, and its script is not in the repository; the
+figure that counts is sign-off's ``clocks``. On that reading the four
+clock-pin slew rows of run J were taken out of signoff/pending before
+the sign-off runs, for both revisions.
+
+The layout picture runs/etawah_ha_final.png is run K's base revision
+final database (``make final-picture``).
+
 Not yet run
 -----------
 
-The base revision's ECO, final stage and sign-off, and the final
-revision's detailed route, ECO, final stage and sign-off had not ended
-when this record was written. The clock-pin
-slew at TT, which the tree's change is meant to fix, is therefore not
-yet measured on run K, and run J's figures stay in the README.
+At the commit that adds this section, the base revision's complete
+sign-off run and the final revision's detailed route (started 05:15,
+5 markers after iteration 6), ECO, GDS and sign-off run had not ended.

@@ -4,11 +4,11 @@ Etawah-HA is one home-agent slice of a 2- to 8-socket server die. It tracks broa
 
 It comes in two revisions with the same ports, outline, pins, macros and power grid. The base revision `etawah_ha` has its RTL frozen at commit 16f1968 (32 tracker entries) and mended at commit f1dbdd5 for four port-rule bugs: inbound credits popped during the initial credit pulses, a register access that meets a core reset while it waits, a second writeback granted into a crossing entry before the first one's data is stored, and fixed-priority picks over tracker entries that could starve a ready line. The final revision `etawah_ha_fwd` adds dirty-data forwarding as patches to a copy of the sources (eco/fwd/), and is placed and routed on the base revision's floorplan database.
 
-<img src="runs/etawah_ha_fwd_final.png" alt="Final revision, routed" width="480">
+<img src="runs/etawah_ha_final.png" alt="Base revision, routed" width="480">
 
-The picture is the final revision's final database from run J, which is of the RTL before the mends.
+The picture is the base revision's final database from run K, of the present sources.
 
-**Status: not signed off, and no release.** No layout of the present sources has been completed. Run K (runs/ninth_pass.rst), `make signoff` from a clean checkout of commit f1dbdd5, lays out both revisions of the mended RTL with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies; after the second repair at global routing the base revision reads -0.3 ps of setup and the final revision 0.0 ps, with hold at +8.5 and +8.7 ps and no overflow, and the base revision's detailed route ended with no marker after 10 iterations. The ECO, GDS and sign-off of both revisions, and the final revision's detailed route, have no result yet.
+**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) lays out both revisions of the mended RTL, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's, with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies. The base revision is routed with no marker, its ECO leaves +0.2 ps of setup and 0.0 ps of hold on the flow's own extraction, and its GDS is written; its own checks pass (clock tree at SS 340.1 ps insertion delay and 75.2 ps skew, utilization 53.3%, SLVT 6.3%, scan shift, four-state). Its complete sign-off run (with `--record`) and the final revision's route, ECO and sign-off had not ended at this commit.
 
 Run J (runs/eighth_pass.rst) is the last completed layout and sign-off. It built both revisions of the RTL before the mends with `make signoff` from commit 46ba8aa, and its `shift` constraints held `test_mode` at 1, so about four fifths of the registers (those behind clock gates) were untimed in `shift`, in sign-off's `shift` figures and in the `shift` hand-off views. Its figures below describe that layout, not the present sources.
 
@@ -67,7 +67,7 @@ Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
 - A layout and sign-off of the present sources on both revisions (run K, see Status). Until then no layout figure above describes the mended RTL or the `shift` timing of the gated registers.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
-- Clock-pin slew at TT in run J, base revision: 63.972 ps and 61.154 ps on two registers of `u_vb_tags.g_set[41].g_tag[2]`, below the second copy that the tree stage places beside a clock gate whose registers spread over more than 40 um. Those four registers still span 36 um, and the copy sits about 20 um from their centre. Earlier attempts at the tree's leaf slew are recorded (runs D, F, G, H). The tree stage now places each half's gate at the centre of its registers, which run K tries. The final revision has the same miss on one register (61.672 ps, `u_vb_tags.g_set[59].g_tag[2].tag_q[17]`, 38 um from its split copy).
+- Clock-pin slew at TT: run J missed 60 ps on both revisions (63.972 ps on the base revision, 61.672 ps on the final revision), each below the second copy that the tree stage placed beside a clock gate whose registers spread over more than 40 um. The tree stage now places a wide part's gate and its copy at the centres of their halves. On run K's base revision one OpenSTA session at TT on the flow's own extraction reads 51.3 ps at worst (not a project check; runs/ninth_pass.rst), and the run J rows were taken out of signoff/pending on that reading; sign-off's `clocks` figure for run K is still to come.
 - Setup and hold margins at sign-off on run J's base revision are a fraction of a picosecond (+0.153 ps, +0.069 ps): the ECO stops at a zero target on its own extraction.
 - `make signoff` end to end: measured in parts in run J, it does not fit in seven hours on this machine. Synthesis to global routing takes about 2 h for both revisions side by side; the two detailed routes must take turns (two at once left 4 GB of 48 GB free), about 2 h each with pin access; each sign-off run takes about 2 h 40 min, most of it the exception audit. One run is about 9 h 30 min.
 - Hold cells in run J: the tree and its repair add 9,796 cells in `func` on the base revision (7,518 for scan links across leaf nets) and 9,654 on the final revision.
