@@ -394,6 +394,14 @@ give.
      - 0
      - 0 after 10 iterations
      - 47.9% at placement
+   * - `ninth_pass <ninth_pass.rst>`_, run K, base revision, second session on a checkout of commit 83a8777 (same flow and sources)
+     - detailed route again, ECO in place, own extraction
+     - +0.2
+     - 0
+     - 0.0
+     - 0
+     - 0 after 10 iterations
+     - 53.3%
    * - `ninth_pass <ninth_pass.rst>`_, run K, final revision
      - global route, second repair
      - 0.0
@@ -402,3 +410,11 @@ give.
      - 0
      - --
      - 47.1% at placement
+   * - `ninth_pass <ninth_pass.rst>`_, run K, final revision, second session
+     - detailed route, ECO in place, own extraction
+     - +2.9
+     - 0
+     - -5.0
+     - 0
+     - 0 after 8 iterations
+     - 52.5%

@@ -227,7 +227,8 @@ databases, PASS, 11 macros and 40 supply groups identical
 static drop at 10% input activity 1.77% on VDD (11.13 mV) and 1.61% on
 VSS (10.11 mV).
 
-The layout picture runs/etawah_ha_fwd_final.png is this final database.
+The layout picture runs/etawah_ha_fwd_final.png was this final database
+until run K's replaced it (runs/ninth_pass.rst).
 
 Base revision record. Sign-off's record must be written in a run of
 its own before a release run. The checks that give the main figures

@@ -196,9 +196,159 @@ the sign-off runs, for both revisions.
 The layout picture runs/etawah_ha_final.png is run K's base revision
 final database (``make final-picture``).
 
+Final revision: route, ECO and GDS
+----------------------------------
+
+The final revision's route took the lock when the base revision's ended,
+05:15 to 06:41 (12 threads): pin access 11 min, the route 1 h 13 min
+(12 h 24 min of processor time), peak 24.4 GB, 1,174,963 um of wire.
+
+.. code-block:: text
+
+   iteration:  0       1       2      3    4   5  6  7
+   markers:    53,915  11,249  9,196  478  33  5  5  0
+
+The in-place ECO on the routed extraction:
+
+.. code-block:: text
+
+                                     routed   after ECO
+   func setup WNS, SS (ps)            -14.4       +2.9
+   func setup TNS, SS (ps)           -108.9        0.0
+   func hold WNS, FF (ps)             -13.2       -5.0
+   shift setup WNS, SS (ps)          +249.9     +249.9
+   shift hold WNS, FF (ps)            -13.2       -5.0
+   threshold swaps in place              56  (20 for setup, 36 for hold)
+   new, moved or removed cells            0
+
+Hold stays at -5.0 ps. One OpenSTA session at FF on the same
+extraction, with the ``func`` constraints alone, lists the worst hold
+endpoints: memory read-data pin registers fed from ``mc_rdata``
+(``u_mem_port.rdata_pin_q[137]`` at -4.6 ps, then bits 131, 134, 139)
+and write-data skid registers (``u_mem_port.wdata_skid_q[164]`` at
+-3.8 ps). On the worst path three hold cells already of the slowest
+flavour (HB4xp67, BUFx2, BUFx2, all R) stand between the port and the
+register, and the register's clock arrives 261.9 ps at FF against a port
+budget counted from a mean of 201.1 ps. The in-place ECO swaps only a
+cell's threshold flavour, so it has nothing left to swap here; the
+repair needs new hold cells and a routing ECO, which this run did not
+make. After the second repair at global routing, hold read +8.7 ps at worst. GDS at
+07:22. The layout picture runs/etawah_ha_fwd_final.png is this final
+database (scripts/layout_picture.tcl run on it directly). The hold miss is in signoff/pending with the ECO's figure.
+
+Clock-pin slew at TT, final revision. The same OpenSTA session as for
+the base revision, run on the final revision's final database beside its
+sign-off run, reads 68.2 ps at worst on a register clock pin
+(``u_vb_tags.g_set[8].g_tag[3].tag_q[15]``), with tag registers of sets
+8, 38 and 61 from 62.3 to 68.2 ps, and 77.3 ps on the clock pin of a
+read-queue slot gate (``u_mem_port.u_read_queue.g_slot[1].u_slot_gate``).
+The final revision's rows for clock-pin slew had been taken out of
+signoff/pending with the base revision's before its sign-off run
+started, so that run's ``clocks`` is expected to fail rather than read
+open; the rows are back in signoff/pending with this figure. Why the
+final revision's tag leaves read 17 ps more than the base revision's
+was not looked into.
+
+Sign-off runs
+-------------
+
+Base revision: ``make signoff-level THREADS=6 SIGNOFF_ARGS=--record``
+from 06:09 (``signoff run signoff/etawah_ha.toml -j 6 --record``).
+Final revision: ``make fwd-signoff THREADS=10 SIGNOFF_ARGS=--record``
+from 07:34 (``-j 10``), with the final revision's hold row added to
+signoff/pending before it started.
+
+Base revision, as reported so far:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  structure    7 of 7 items passed, 149 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 788 s
+   PASS  bench        16 of 16 items passed, 1323 s
+   PASS  grid         7 of 7 items passed, 1585 s
+   PASS  coverage     3 of 3 items passed, 1790 s
+   PASS  placement    4 of 4 items passed, 1809 s
+   PASS  crossings    7 of 7 items passed, 1818 s
+   PASS  lvs          7 of 7 items passed, 3393 s
+   PASS  gatesim      24 of 24 items passed, 3432 s
+   FAIL  rtl          3 of 6 items passed, 4164 s
+           fail outputs: 1 of 1372 outputs differ from the RTL: ahb_hrdata[30]
+           fail registers: 241 of 24935 registers' next states differ from the RTL: u_vb_tags.g_set[0].dirty_q, u_vb_tags.g_set[0].valid_q, ... and 236 more
+           fail macros: 54 of 749 macro inputs differ from the RTL: u_vb_data.u_vb_check.u_macro/addr_in[2], ... and 49 more
+   PASS  drc          3 of 3 items passed, 4274 s
+   PASS  mutants      2 of 2 items passed, 4347 s
+   PASS  macros       11 of 11 items passed, 4402 s
+   PASS  parasitics   3 of 3 items passed, 4504 s
+   PASS  electrical   13 of 13 items passed, 4504 s
+   FAIL  slack        33 of 39 items passed, 4515 s
+           fail output_setup/shift/SS: -4.0201 ns (at least 0), test_mode to ahb_hreadyout; 12 of 1323 endpoints miss, by 9.003 ns in all
+           fail setup/shift/SS: -1.9266 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 56053 endpoints miss, by 36.9 ns in all
+           fail output_setup/shift/TT: -3.84 ns (at least 0), test_mode to ahb_hreadyout; 5 of 1323 endpoints miss, by 7.691 ns in all
+           fail setup/shift/TT: -1.697 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 56053 endpoints miss, by 32.79 ns in all
+           fail output_setup/shift/FF: -3.7426 ns (at least 0), test_mode to ahb_hreadyout; 2 of 1323 endpoints miss, by 7.481 ns in all
+           fail setup/shift/FF: -1.572 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 56053 endpoints miss, by 30.58 ns in all
+   PASS  corners      11 of 11 items passed, 4515 s
+   PASS  power        4 of 4 items passed, 4673 s
+
+Worst slack read from the run's timer tables, in ns: ``func`` setup
++0.000185 at SS and hold +0.000008 at FF (both modes); ``shift`` setup
+-4.020 at SS, -3.743 at FF. ``func`` passes with a fraction of a
+picosecond, as in run J: the ECO stops at a zero target on its own
+extraction.
+
+Shift setup. Every failing path starts at ``test_mode``. The ``shift``
+constraints now time ``test_mode`` as a test input on ``clk`` with
+2250 ps of input delay. It reaches the AHB slave's registers and
+``ahb_hreadyout`` and ``ahb_hresp`` (``hclk``), where the 1176 ps bound
+on every ``clk`` to ``hclk`` crossing applies on top of that input
+delay, and it reaches ``clk`` outputs (``fab_dat_in_credit``,
+``fab_rsp_out_valid`` and others) with 500 ps left between the two
+port budgets. The flow's own ``shift`` figures (+259.5 ps after the ECO)
+did not show these paths. Its stages read ``constraints/func.sdc`` and
+then ``constraints/shift.sdc`` in one session, and OpenSTA keeps
+constraints across ``read_sdc``, so the case analysis of ``func`` on
+``test_mode`` stays in force in the flow's ``shift`` timing. One
+OpenSTA session on the base revision's final database, without
+parasitics, shows it: with both files read in that order, no path from
+``test_mode`` and a worst ``shift`` slack of +367.7 ps; with
+``constraints/shift.sdc`` alone, -3,810.8 ps to ``ahb_hreadyout``. The
+miss needs a change to the ``shift`` constraints (``test_mode`` is held
+for the whole mode, so its paths do not run at the shift clock) and the
+flow's ``shift`` sessions must start from the ``shift`` constraints
+alone; both change the layout's inputs from global placement on, and
+neither was made in this run. The ``shift`` items are in
+signoff/pending.
+
+RTL against the final netlist. ``equiv`` proves the final netlist equal
+to the synthesised one, so the gap is between the RTL and synthesis.
+The check's listing holds 128 registers that differ, 113 unmatched
+registers, 54 unmatched macro inputs and ``ahb_hrdata[30]``, 301
+undecided registers and 18 undecided macro inputs. 544 register names
+stand only in the final netlist and 572 only in the RTL: the valid and
+dirty flags of every buffer set (``u_vb_tags.g_set[*].valid_q`` and
+``dirty_q``) and ``u_tracker.send_pick_q`` stand on both lists under the
+same names, and the RTL alone holds ``drain_set``,
+``u_vb_data.p1_set_q``, ``p2_set_q``, ``u_vb_tags.flag_set_q``,
+``reg_rdata[30]``, ``ahb_hrdata[30]`` and one bit of
+``u_tracker.u_send_pick.turn_q``, which the synthesised netlist does
+not hold under these names.
+The cause was not found in this session; run J's netlist, of the RTL
+before the mends, passed the same check. The item is in
+signoff/pending.
+
 Not yet run
 -----------
 
-At the commit that adds this section, the base revision's complete
-sign-off run and the final revision's detailed route (started 05:15,
-5 markers after iteration 6), ECO, GDS and sign-off run had not ended.
+At the commit that adds this section, the base revision's sign-off run
+had still to report ``clocks``, ``exceptions``, ``constrained``, ``sdc``,
+``ir``, ``routing``, ``goals`` and ``record``, and the final revision's
+had reported ``lock``, ``size``, ``structure``, ``design``,
+``placement``, ``crossings``, ``frozen``, ``lvs``, ``equiv``, ``grid``,
+``coverage`` and ``bench`` (all PASS) and no other. The revision
+comparison and the hand-off views were not run on run K.

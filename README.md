@@ -8,44 +8,49 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the base revision's final database from run K, of the present sources.
 
-**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) lays out both revisions of the mended RTL, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's, with the `shift` constraints that time the registers behind clock gates and with the tree stage's new placement of split gate copies. The base revision is routed with no marker, its ECO leaves +0.2 ps of setup and 0.0 ps of hold on the flow's own extraction, and its GDS is written; its own checks pass (clock tree at SS 340.1 ps insertion delay and 75.2 ps skew, utilization 53.3%, SLVT 6.3%, scan shift, four-state). Its complete sign-off run (with `--record`) and the final revision's route, ECO and sign-off had not ended at this commit.
+**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the first layout of the present sources: both revisions of the mended RTL, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's, with `shift` constraints that time the registers behind clock gates and the tree stage's new placement of split gate copies. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases finds four new misses, none of which this run repairs:
 
-Run J (runs/eighth_pass.rst) is the last completed layout and sign-off. It built both revisions of the RTL before the mends with `make signoff` from commit 46ba8aa, and its `shift` constraints held `test_mode` at 1, so about four fifths of the registers (those behind clock gates) were untimed in `shift`, in sign-off's `shift` figures and in the `shift` hand-off views. Its figures below describe that layout, not the present sources.
+- `shift` setup, both revisions' constraints: every path from `test_mode` into the AHB slave's `hclk` registers and outputs, and to some `clk` outputs, misses (-4.020 ns at SS on the base revision, 32 endpoints). The `shift` constraints time `test_mode` as a test input on `clk` with 2,250 ps of input delay, so those paths fall under the 1,176 ps clock-crossing bound. The flow's own `shift` figures did not show it: its stages read the `func` constraints and then the `shift` ones in one session, and OpenSTA keeps the `func` case analysis on `test_mode`.
+- `rtl` on the base revision: the final netlist does not match the RTL (241 registers, 54 macro inputs and `ahb_hrdata[30]`), while `equiv` proves it equal to the synthesised netlist. Cause not found.
+- Hold at FF on the final revision: -5.0 ps after the in-place ECO on the flow's own extraction, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; repair needs new cells and a routing ECO.
+- Clock-pin slew at TT on the final revision: 68.2 ps at worst on the flow's own extraction (base revision 51.3 ps).
 
-- Run J, base revision: the complete sign-off run with `--release` on run J's final database gives SIGNOFF FAIL: 28 checks pass, and `clocks` fails on clock-pin slew at TT, 63.972 ps against 60 on 2 of 25,138 register clock pins (both below one split clock-gate copy in the victim buffer's tags). The figures are recorded in runs/signoff.csv (commit b4becee). The two slew items are in signoff/pending.
-- Run J, final revision: the complete sign-off run (`make fwd-signoff`, with `--record`) on run J's final database: SIGNOFF OPEN, 28 checks pass, and `clocks` is open on clock-pin slew at TT, 61.672 ps against 60 on 1 of 25,014 register clock pins (below one split clock-gate copy), listed in signoff/pending. Its figures are recorded in runs/signoff.csv.
+Base revision, complete sign-off run: it had not ended at this commit; `rtl` and `slack` (`shift`) had failed, so it cannot read SIGNOFF PASS. Final revision: its complete sign-off run had not ended at this commit; the checks that had reported are listed in runs/ninth_pass.rst. All misses are in signoff/pending.
+
+Run J (runs/eighth_pass.rst) is the last layout whose sign-off runs ended on both revisions; it is of the RTL before the mends, with `shift` constraints that held `test_mode` at 1, so about four fifths of the registers were untimed in `shift`. Its base revision read SIGNOFF FAIL on clock-pin slew at TT (63.972 ps) and its final revision SIGNOFF OPEN on the same item (61.672 ps).
 
 Release 1.0 is not made and `v1.0` is not tagged: a release allows nothing open, the present sources have no signed-off layout, and the workload run's request rate misses its target on both revisions. Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it.
 
 ## Targets
 
-Figures name the run that made them. All layout figures are run J's: `make signoff` on a clean checkout of commit 46ba8aa (runs/eighth_pass.rst), of the RTL before the mends and of `shift` constraints that left the registers behind clock gates untimed, so they do not describe the present sources. Bench figures are from `make sim` and `make fwd-sim` at commit 645a0ca (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. "Sign-off" marks a figure from the `signoff` command's complete run on run J's final database: the release run for the base revision, the recorded run for the final revision.
+Figures name the run that made them. Layout figures are run K's (runs/ninth_pass.rst): the present sources, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's. "Sign-off" marks a figure from the `signoff` command's complete run with `--record` on run K's final database; the final revision's run had not ended at this commit, so its column gives the flow's own figures where sign-off's had not reported. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. Bench figures are from `make sim` and `make fwd-sim` at commit 645a0ca (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | met: +0.153 ps in `func`, +230.3 ps in `shift` with the gated registers untimed (sign-off `slack`) | met: +2.551 ps in `func`, +274.5 ps in `shift` with the gated registers untimed (sign-off `slack`) |
-| hold at FF | 0 ps | met: +0.069 ps in both modes, `shift` with the gated registers untimed (sign-off `slack`) | met: +1.711 ps in both modes, `shift` as for the base revision (sign-off `slack`) |
-| slew | at most 0.32 ns | met (sign-off `electrical`) | met (sign-off `electrical`) |
-| AHB clock | 5.0 ns | met (sign-off `slack`) | met (sign-off `slack`) |
-| clock insertion delay | at most 350 ps | met: 332.0 ps at SS, 247.0 ps at FF (own extraction) | met: 322.2 ps at SS, 245.3 ps at FF (own extraction) |
-| clock skew | at most 80 ps | met: 71.9 ps at SS, 65.1 ps at FF (own extraction) | met: 58.2 ps at SS, 61.5 ps at FF (own extraction) |
-| clock-pin slew at TT (sign-off) | at most 60 ps | not met: 63.972 ps on 2 of 25,138 pins (sign-off `clocks`) | not met: 61.672 ps on 1 of 25,014 pins (sign-off `clocks`, pending) |
-| utilization, routed | 42 to 56% | 52.3% | 51.9% |
-| SLVT share | at most 25% of cells | 5.3% | 5.5% |
-| detailed route | no violation | 0 after 10 iterations (1 h 40 min at 8 threads) | 0 after 8 iterations (1 h 35 min at 8 threads) |
-| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | passes (sign-off `drc`) |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift` not met: -4,020 ps on paths from `test_mode` (sign-off `slack`, pending) | `func` +2.9 ps after the ECO (own extraction); `shift` not yet reported by sign-off |
+| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -5.0 ps after the ECO (own extraction, pending) |
+| slew | at most 0.32 ns | met (sign-off `electrical`) | not yet reported |
+| AHB clock | 5.0 ns | met in `func`; in `shift` see the core clock row (sign-off `slack`) | not yet reported |
+| clock insertion delay | at most 350 ps | met: 340.1 ps at SS, 255.0 ps at FF (own extraction) | met: 343.6 ps at SS, 247.7 ps at FF (own extraction) |
+| clock skew | at most 80 ps | met: 75.2 ps at SS, 69.1 ps at FF (own extraction) | met: 70.6 ps at SS, 54.2 ps at FF (own extraction) |
+| clock-pin slew at TT (sign-off) | at most 60 ps | not yet reported by sign-off; 51.3 ps at worst on own extraction | not met: 68.2 ps on own extraction (pending; sign-off's figure not yet reported) |
+| utilization, routed | 42 to 56% | 53.3% | 52.5% |
+| SLVT share | at most 25% of cells | 6.3% | 5.8% |
+| detailed route | no violation | 0 after 10 iterations (1 h 17 min at 12 threads) | 0 after 8 iterations (1 h 13 min at 12 threads) |
+| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | not yet reported |
 | LVS (sign-off) | clean | passes (sign-off `lvs`) | passes (sign-off `lvs`) |
-| static IR drop | at most 3% per rail | passes (sign-off `ir`); 2.00% VDD, 1.69% VSS at 10% input activity (own analysis, `make views`) | passes (sign-off `ir`); 1.77% VDD, 1.61% VSS at 10% input activity (own analysis, `make fwd-views`) |
+| final netlist against the RTL (sign-off) | proved or simulated equal | not met: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending) | not yet reported |
+| static IR drop | at most 3% per rail | not yet reported | not yet reported |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um | passes sign-off's `frozen` check |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
 | requests accepted | 100 per 100 cycles | not met: 79, worst 100-cycle window 76 (workload run, pending) | not met: 79, worst window 76 (pending) |
 | buffer line transfers | 100 per 100 cycles | 100 (WB burst into a drained buffer) | 100 |
-| crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 (sign-off `goals`: passes) |
-| cells after synthesis | 1.5 x 96,000 | 86,664 (run K's synthesis report; run J 85,181 at sign-off `size`) | 84,533 (run K; run J 83,868) |
+| crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
+| cells after synthesis | 1.5 x 96,000 | 86,664 (sign-off `size` passes) | 84,533 (sign-off `size` passes) |
 | coverage | 90% of lines and branches | passes (sign-off `coverage`) | passes (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | passes (sign-off `mutants`) |
-| power at the signed-off period | (figure only) | 98.6 mW (sign-off `power`, estimate) | 98.7 mW (sign-off `power`, estimate) |
+| mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | not yet reported |
+| power at the signed-off period | (figure only) | not yet reported (`power` passes) | not yet reported |
 
 Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). The workload run offers one request a cycle from two sockets, a RdUnique of a buffered line in even cycles and a whole-line writeback in odd ones, with the bench latencies of the interface specification (snoop answers 12 cycles after the snoop, WbData 12 cycles after the grant, CompAck 8 cycles after the data). It accepts 79 requests per 100 cycles, not 100. A read is allocated an entry only while more than eight are free, writeback entries counted, so reads and writebacks together hold about 23 entries, against the 25.5 that one request a cycle needs at these lifetimes (specification, Entries and throughput). With WbData one cycle after the grant the same run accepts 100 per 100. A mix of reads that all miss the buffer would reach about 0.39 reads a cycle by the same arithmetic; that figure is not measured.
 
@@ -55,22 +60,25 @@ Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
 - RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 645a0ca. The mutant draw on the mended RTL left three survivors, each now caught by a case at the ports (all 30 caught by `signoff run --only mutants` on the RTL and bench of commit 645a0ca). Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so the registers behind clock gates are timed and repaired in `shift`, and a wide gate part's gate and its second copy sit at the centres of their halves (both new in run K).
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift` (the flow's own `shift` sessions still carry the `func` case analysis on `test_mode`, see Open), and a wide gate part's gate and its second copy sit at the centres of their halves (both new in run K).
 - Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
-- Both revisions of run J routed with no router violation in the frozen outline. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
-- Sign-off on run J's final databases: on both revisions every check passes but `clocks` (clock-pin slew at TT); the final revision's `frozen` and its own goal pass too. Among the passing checks are `slack`, `electrical`, `drc`, `lvs`, `rtl` on the final netlist, `equiv`, `gatesim`, `coverage`, `mutants`, `crossings`, `exceptions`, `constrained`, `sdc`, `ir` and `power` (runs/eighth_pass.rst).
-- Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst).
-- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it: run J's views pass all 90 read-back checks for each revision.
+- Both revisions of run K (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
+- Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners` and `power` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
+- Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst); it was not run on run K.
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it: run J's views pass all 90 read-back checks for each revision. No views were written from run K, and the `shift` views written from the present constraints would carry the `shift` miss below.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- A layout and sign-off of the present sources on both revisions (run K, see Status). Until then no layout figure above describes the mended RTL or the `shift` timing of the gated registers.
+- A signed-off layout of the present sources. Run K's sign-off misses are listed here and in signoff/pending; the final revision's complete sign-off run had not ended at this commit.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
-- Clock-pin slew at TT: run J missed 60 ps on both revisions (63.972 ps on the base revision, 61.672 ps on the final revision), each below the second copy that the tree stage placed beside a clock gate whose registers spread over more than 40 um. The tree stage now places a wide part's gate and its copy at the centres of their halves. On run K's base revision one OpenSTA session at TT on the flow's own extraction reads 51.3 ps at worst (not a project check; runs/ninth_pass.rst), and the run J rows were taken out of signoff/pending on that reading; sign-off's `clocks` figure for run K is still to come.
-- Setup and hold margins at sign-off on run J's base revision are a fraction of a picosecond (+0.153 ps, +0.069 ps): the ECO stops at a zero target on its own extraction.
-- `make signoff` end to end: measured in parts in run J, it does not fit in seven hours on this machine. Synthesis to global routing takes about 2 h for both revisions side by side; the two detailed routes must take turns (two at once left 4 GB of 48 GB free), about 2 h each with pin access; each sign-off run takes about 2 h 40 min, most of it the exception audit. One run is about 9 h 30 min.
-- Hold cells in run J: the tree and its repair add 9,796 cells in `func` on the base revision (7,518 for scan links across leaf nets) and 9,654 on the final revision.
+- `shift` setup on paths from `test_mode` (base revision -4,020 ps at SS, 32 endpoints): the `shift` constraints time `test_mode`, which is held for the whole mode, as a test input at the shift clock, and its paths into the AHB slave fall under the clock-crossing bound. The flow's own `shift` timing reads the `shift` constraints after the `func` ones in one session, so it kept `test_mode` at 0 and never saw these paths. Both the constraints and the flow's `shift` sessions need a change, and with it a new layout from global placement.
+- `rtl` on the base revision: the final netlist does not match the RTL as the check reads it (128 registers differ, 113 registers unmatched, 301 undecided, and 1,116 register names found on one side only), while `equiv` proves the final netlist equal to the synthesised one. The cause was not found; run J's netlist of the RTL before the mends passed.
+- Hold at FF on the final revision: -5.0 ps after the in-place ECO (own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
+- Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way (sign-off figure: see the table). The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
+- Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction.
+- `make signoff` end to end: it does not fit in one session on this machine. Synthesis to global routing takes about 2 h 30 min for both revisions side by side; the two detailed routes must take turns (about 1 h 30 min each with pin access at 12 threads); each sign-off run takes about 2 h 30 min to 3 h. Run K ran it in parts over two sessions.
+- Hold cells: the tree and its repair add 9,676 cells in `func` on run K's base revision and 9,353 on the final revision.
 
 ## Tools
 
