@@ -258,7 +258,7 @@ Final revision: ``make fwd-signoff THREADS=10 SIGNOFF_ARGS=--record``
 from 07:34 (``-j 10``), with the final revision's hold row added to
 signoff/pending before it started.
 
-Base revision, as reported so far:
+Base revision, the complete run (06:09 to 09:00):
 
 .. code-block:: text
 
@@ -295,6 +295,27 @@ Base revision, as reported so far:
            fail setup/shift/FF: -1.572 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 56053 endpoints miss, by 30.58 ns in all
    PASS  corners      11 of 11 items passed, 4515 s
    PASS  power        4 of 4 items passed, 4673 s
+   PASS  exceptions   3 of 3 items passed, 8520 s
+   PASS  constrained  19 of 19 items passed, 8524 s
+   PASS  clocks       16 of 16 items passed, 8524 s
+   PASS  sdc          23 of 23 items passed, 8528 s
+   PASS  ir           2 of 2 items passed, 8923 s
+   PASS  routing      5 of 5 items passed, 9832 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_req_rate_pct: 79 (at least 100) [open: ...]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL etawah_ha (not signed off): 25 passed; failed: rtl, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures (report): clock-pin slew at TT 51.348 ps at worst
+(``u_vb_tags.g_set[23].g_tag[2].tag_q[15]``, the pin and figure of the
+own reading above), so run J's only miss is mended by the tree stage's
+new placement of split copies; clock skew 75.2 ps; static drop 1.54%
+(9.69 mV); 99.8 mW; 1.227 m of wire; 112,402 timed endpoints and 11
+exceptions over 548 endpoints. The 18 figures replace run J's in
+runs/signoff.csv, among them setup -4.020 ns (the ``shift`` miss) and
+the request rate 79.
 
 Worst slack read from the run's timer tables, in ns: ``func`` setup
 +0.000185 at SS and hold +0.000008 at FF (both modes); ``shift`` setup
@@ -342,13 +363,62 @@ The cause was not found in this session; run J's netlist, of the RTL
 before the mends, passed the same check. The item is in
 signoff/pending.
 
+Final revision, as reported so far (``-j 10``, from 07:34; the run read
+signoff/pending with the final revision's hold row and without the
+``shift`` and clock-pin slew rows, which were written later):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 100 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 168 s
+   PASS  placement    4 of 4 items passed, 267 s
+   PASS  crossings    7 of 7 items passed, 316 s
+   PASS  frozen       4 of 4 items passed, 475 s
+   PASS  lvs          7 of 7 items passed, 926 s
+   PASS  equiv        6 of 6 items passed, 1364 s
+   PASS  grid         7 of 7 items passed, 1562 s
+   PASS  coverage     3 of 3 items passed, 1588 s
+   PASS  bench        16 of 16 items passed, 1840 s
+   PASS  gatesim      24 of 24 items passed, 2313 s
+   PASS  electrical   13 of 13 items passed, 2560 s
+   PASS  parasitics   3 of 3 items passed, 2566 s
+   FAIL  slack        31 of 39 items passed, 2575 s
+           fail output_setup/shift/SS: -4.0716 ns (at least 0), test_mode to ahb_hreadyout; 9 of 1323 endpoints miss, by 8.659 ns in all
+           fail setup/shift/SS: -2.0185 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 55743 endpoints miss, by 37.92 ns in all
+           fail output_setup/shift/TT: -3.8758 ns (at least 0), test_mode to ahb_hreadyout; 2 of 1323 endpoints miss, by 7.751 ns in all
+           fail setup/shift/TT: -1.7575 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 55743 endpoints miss, by 33.5 ns in all
+           fail output_setup/shift/FF: -3.7672 ns (at least 0), test_mode to ahb_hreadyout; 2 of 1323 endpoints miss, by 7.533 ns in all
+           fail setup/shift/FF: -1.6137 ns (at least 0), test_mode to u_ahb_slave.state_q[0]_reg/D; 20 of 55743 endpoints miss, by 31.1 ns in all
+           fail hold/func/FF: -0.004557 ns (at least 0), mc_rdata[137] to u_mem_port.rdata_pin_q[137]_reg/D; 14 of 53382 endpoints miss, by 0.03987 ns in all [open: ...]
+           fail hold/shift/FF: -0.004557 ns (at least 0), mc_rdata[137] to u_mem_port.rdata_pin_q[137]_reg/D; 14 of 55740 endpoints miss, by 0.03987 ns in all [open: ...]
+   PASS  corners      11 of 11 items passed, 2575 s
+   PASS  macros       11 of 11 items passed, 2578 s
+   PASS  drc          3 of 3 items passed, 2581 s
+   PASS  power        4 of 4 items passed, 2589 s
+   PASS  mutants      2 of 2 items passed, 2601 s
+   PASS  rtl          7 of 7 items passed, 2970 s
+           note: not a full proof: 72 of 77752 compare points rest on 20000 random cycles (live_count[0], live_count[1], live_count[2] and 69 more)
+
+Worst slack from its timer tables, in ns: ``func`` setup +0.002874 at SS,
+hold -0.004557 at FF; ``shift`` setup -4.072 at SS. Sign-off's hold
+figure is 0.4 ps better than the ECO's own -5.0 ps. The same ``shift``
+paths from ``test_mode`` fail as in the base revision. ``rtl`` passes on
+the final revision, so its failure on the base revision is not common
+to both netlists of the mended RTL.
+
 Not yet run
 -----------
 
-At the commit that adds this section, the base revision's sign-off run
-had still to report ``clocks``, ``exceptions``, ``constrained``, ``sdc``,
-``ir``, ``routing``, ``goals`` and ``record``, and the final revision's
-had reported ``lock``, ``size``, ``structure``, ``design``,
-``placement``, ``crossings``, ``frozen``, ``lvs``, ``equiv``, ``grid``,
-``coverage`` and ``bench`` (all PASS) and no other. The revision
-comparison and the hand-off views were not run on run K.
+At the commit that adds this section the final revision's sign-off run
+had still to report ``exceptions``, ``constrained``, ``clocks``, ``sdc``,
+``ir``, ``routing``, ``goals`` and ``record``; its record rows in
+runs/signoff.csv are still run J's. The revision comparison and the
+hand-off views were not run on run K. None of the four misses was
+repaired: the ``shift`` miss needs a change to the constraints and to
+the flow's ``shift`` sessions and a new layout from global placement;
+the ``rtl`` miss needs its cause found; the final revision's hold and
+clock-pin slew need new cells and a routing ECO or a new tree.

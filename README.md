@@ -10,12 +10,12 @@ The picture is the base revision's final database from run K, of the present sou
 
 **Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the first layout of the present sources: both revisions of the mended RTL, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's, with `shift` constraints that time the registers behind clock gates and the tree stage's new placement of split gate copies. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases finds four new misses, none of which this run repairs:
 
-- `shift` setup, both revisions' constraints: every path from `test_mode` into the AHB slave's `hclk` registers and outputs, and to some `clk` outputs, misses (-4.020 ns at SS on the base revision, 32 endpoints). The `shift` constraints time `test_mode` as a test input on `clk` with 2,250 ps of input delay, so those paths fall under the 1,176 ps clock-crossing bound. The flow's own `shift` figures did not show it: its stages read the `func` constraints and then the `shift` ones in one session, and OpenSTA keeps the `func` case analysis on `test_mode`.
-- `rtl` on the base revision: the final netlist does not match the RTL (241 registers, 54 macro inputs and `ahb_hrdata[30]`), while `equiv` proves it equal to the synthesised netlist. Cause not found.
-- Hold at FF on the final revision: -5.0 ps after the in-place ECO on the flow's own extraction, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; repair needs new cells and a routing ECO.
-- Clock-pin slew at TT on the final revision: 68.2 ps at worst on the flow's own extraction (base revision 51.3 ps).
+- `shift` setup, both revisions' constraints: every path from `test_mode` into the AHB slave's `hclk` registers and outputs, and to some `clk` outputs, misses (-4.020 ns at SS on the base revision, -4.072 ns on the final revision, 32 endpoints each). The `shift` constraints time `test_mode` as a test input on `clk` with 2,250 ps of input delay, so those paths fall under the 1,176 ps clock-crossing bound. The flow's own `shift` figures did not show it: its stages read the `func` constraints and then the `shift` ones in one session, and OpenSTA keeps the `func` case analysis on `test_mode`.
+- `rtl` on the base revision: the final netlist does not match the RTL (241 registers, 54 macro inputs and `ahb_hrdata[30]`), while `equiv` proves it equal to the synthesised netlist; the final revision's passes. Cause not found.
+- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on the flow's own extraction), on memory read-data and write-data registers whose hold cells are of the slowest flavour already; repair needs new cells and a routing ECO.
+- Clock-pin slew at TT on the final revision: 68.2 ps at worst on the flow's own extraction (the base revision passes sign-off's `clocks` at 51.348 ps).
 
-Base revision, complete sign-off run: it had not ended at this commit; `rtl` and `slack` (`shift`) had failed, so it cannot read SIGNOFF PASS. Final revision: its complete sign-off run had not ended at this commit; the checks that had reported are listed in runs/ninth_pass.rst. All misses are in signoff/pending.
+Base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. Final revision: its complete sign-off run had not ended at this commit; the checks that had reported are listed in runs/ninth_pass.rst. All misses are in signoff/pending.
 
 Run J (runs/eighth_pass.rst) is the last layout whose sign-off runs ended on both revisions; it is of the RTL before the mends, with `shift` constraints that held `test_mode` at 1, so about four fifths of the registers were untimed in `shift`. Its base revision read SIGNOFF FAIL on clock-pin slew at TT (63.972 ps) and its final revision SIGNOFF OPEN on the same item (61.672 ps).
 
@@ -27,30 +27,30 @@ Figures name the run that made them. Layout figures are run K's (runs/ninth_pass
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift` not met: -4,020 ps on paths from `test_mode` (sign-off `slack`, pending) | `func` +2.9 ps after the ECO (own extraction); `shift` not yet reported by sign-off |
-| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -5.0 ps after the ECO (own extraction, pending) |
-| slew | at most 0.32 ns | met (sign-off `electrical`) | not yet reported |
-| AHB clock | 5.0 ns | met in `func`; in `shift` see the core clock row (sign-off `slack`) | not yet reported |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift` not met: -4,020 ps on paths from `test_mode` (sign-off `slack`, pending) | `func` met: +2.874 ps (sign-off `slack`); `shift` not met: -4,072 ps on paths from `test_mode` (sign-off `slack`, pending) |
+| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -4.557 ps in both modes on 14 endpoints (sign-off `slack`, pending) |
+| slew | at most 0.32 ns | met (sign-off `electrical`) | met (sign-off `electrical`) |
+| AHB clock | 5.0 ns | met in `func`; in `shift` see the core clock row (sign-off `slack`) | as for the base revision (sign-off `slack`) |
 | clock insertion delay | at most 350 ps | met: 340.1 ps at SS, 255.0 ps at FF (own extraction) | met: 343.6 ps at SS, 247.7 ps at FF (own extraction) |
 | clock skew | at most 80 ps | met: 75.2 ps at SS, 69.1 ps at FF (own extraction) | met: 70.6 ps at SS, 54.2 ps at FF (own extraction) |
-| clock-pin slew at TT (sign-off) | at most 60 ps | not yet reported by sign-off; 51.3 ps at worst on own extraction | not met: 68.2 ps on own extraction (pending; sign-off's figure not yet reported) |
+| clock-pin slew at TT (sign-off) | at most 60 ps | met: 51.348 ps at worst (sign-off `clocks`) | not met: 68.2 ps on own extraction (pending; sign-off's figure not yet reported) |
 | utilization, routed | 42 to 56% | 53.3% | 52.5% |
 | SLVT share | at most 25% of cells | 6.3% | 5.8% |
 | detailed route | no violation | 0 after 10 iterations (1 h 17 min at 12 threads) | 0 after 8 iterations (1 h 13 min at 12 threads) |
-| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | not yet reported |
+| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | passes (sign-off `drc`, 107 of 532 windows) |
 | LVS (sign-off) | clean | passes (sign-off `lvs`) | passes (sign-off `lvs`) |
-| final netlist against the RTL (sign-off) | proved or simulated equal | not met: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending) | not yet reported |
-| static IR drop | at most 3% per rail | not yet reported | not yet reported |
+| final netlist against the RTL (sign-off) | proved or simulated equal | not met: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending) | passes (sign-off `rtl`; 72 of 77,752 compare points on random cycles) |
+| static IR drop | at most 3% per rail | passes: 1.54% (9.69 mV) (sign-off `ir`) | not yet reported |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um | passes sign-off's `frozen` check |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
 | requests accepted | 100 per 100 cycles | not met: 79, worst 100-cycle window 76 (workload run, pending) | not met: 79, worst window 76 (pending) |
 | buffer line transfers | 100 per 100 cycles | 100 (WB burst into a drained buffer) | 100 |
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
-| cells after synthesis | 1.5 x 96,000 | 86,664 (sign-off `size` passes) | 84,533 (sign-off `size` passes) |
+| cells after synthesis | 1.5 x 96,000 | 86,653 (sign-off `size`) | 84,533 (sign-off `size` passes) |
 | coverage | 90% of lines and branches | passes (sign-off `coverage`) | passes (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | not yet reported |
-| power at the signed-off period | (figure only) | not yet reported (`power` passes) | not yet reported |
+| mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | passes (sign-off `mutants`) |
+| power at the signed-off period | (figure only) | 99.8 mW (sign-off `power`, estimate) | `power` passes; figure at the run's end, not yet written |
 
 Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). The workload run offers one request a cycle from two sockets, a RdUnique of a buffered line in even cycles and a whole-line writeback in odd ones, with the bench latencies of the interface specification (snoop answers 12 cycles after the snoop, WbData 12 cycles after the grant, CompAck 8 cycles after the data). It accepts 79 requests per 100 cycles, not 100. A read is allocated an entry only while more than eight are free, writeback entries counted, so reads and writebacks together hold about 23 entries, against the 25.5 that one request a cycle needs at these lifetimes (specification, Entries and throughput). With WbData one cycle after the grant the same run accepts 100 per 100. A mix of reads that all miss the buffer would reach about 0.39 reads a cycle by the same arithmetic; that figure is not measured.
 
@@ -63,7 +63,7 @@ Closed:
 - Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift` (the flow's own `shift` sessions still carry the `func` case analysis on `test_mode`, see Open), and a wide gate part's gate and its second copy sit at the centres of their halves (both new in run K).
 - Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
 - Both revisions of run K (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
-- Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners` and `power` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
+- Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners`, `power`, `exceptions`, `constrained`, `clocks` (clock-pin slew at TT 51.348 ps, the miss of run J mended), `sdc`, `ir` and `routing` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
 - Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst); it was not run on run K.
 - Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it: run J's views pass all 90 read-back checks for each revision. No views were written from run K, and the `shift` views written from the present constraints would carry the `shift` miss below.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
@@ -73,9 +73,9 @@ Open (each failing sign-off item has its figure in signoff/pending):
 - A signed-off layout of the present sources. Run K's sign-off misses are listed here and in signoff/pending; the final revision's complete sign-off run had not ended at this commit.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
 - `shift` setup on paths from `test_mode` (base revision -4,020 ps at SS, 32 endpoints): the `shift` constraints time `test_mode`, which is held for the whole mode, as a test input at the shift clock, and its paths into the AHB slave fall under the clock-crossing bound. The flow's own `shift` timing reads the `shift` constraints after the `func` ones in one session, so it kept `test_mode` at 0 and never saw these paths. Both the constraints and the flow's `shift` sessions need a change, and with it a new layout from global placement.
-- `rtl` on the base revision: the final netlist does not match the RTL as the check reads it (128 registers differ, 113 registers unmatched, 301 undecided, and 1,116 register names found on one side only), while `equiv` proves the final netlist equal to the synthesised one. The cause was not found; run J's netlist of the RTL before the mends passed.
-- Hold at FF on the final revision: -5.0 ps after the in-place ECO (own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
-- Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way (sign-off figure: see the table). The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
+- `rtl` on the base revision: the final netlist does not match the RTL as the check reads it (128 registers differ, 113 registers unmatched, 301 undecided, and 1,116 register names found on one side only), while `equiv` proves the final netlist equal to the synthesised one. The cause was not found; the final revision's `rtl` passes on run K, and run J's netlist of the RTL before the mends passed.
+- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
+- Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way, and sign-off's `clocks` passes it at 51.348 ps. The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
 - Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction.
 - `make signoff` end to end: it does not fit in one session on this machine. Synthesis to global routing takes about 2 h 30 min for both revisions side by side; the two detailed routes must take turns (about 1 h 30 min each with pin access at 12 threads); each sign-off run takes about 2 h 30 min to 3 h. Run K ran it in parts over two sessions.
 - Hold cells: the tree and its repair add 9,676 cells in `func` on run K's base revision and 9,353 on the final revision.
