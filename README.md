@@ -8,9 +8,9 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the base revision's final database from run K, of the present sources.
 
-**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the first layout of the present sources: both revisions of the mended RTL, from a checkout whose flow, constraints, RTL and patches equal commit f1dbdd5's, with `shift` constraints that time the registers behind clock gates and the tree stage's new placement of split gate copies. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases finds four new misses, none of which this run repairs:
+**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the first layout of the present sources: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's, with `shift` constraints that time the registers behind clock gates and the tree stage's new placement of split gate copies. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases finds four new misses, none of which this run repairs:
 
-- `shift` setup, both revisions' constraints: every path from `test_mode` into the AHB slave's `hclk` registers and outputs, and to some `clk` outputs, misses (-4.020 ns at SS on the base revision, -4.072 ns on the final revision, 32 endpoints each). The `shift` constraints time `test_mode` as a test input on `clk` with 2,250 ps of input delay, so those paths fall under the 1,176 ps clock-crossing bound. The flow's own `shift` figures did not show it: its stages read the `func` constraints and then the `shift` ones in one session, and OpenSTA keeps the `func` case analysis on `test_mode`.
+- `shift` setup, both revisions' constraints: every path from `test_mode` into the AHB slave's `hclk` registers and outputs, and to some `clk` outputs, misses (-4.020 ns at SS on the base revision, -4.072 ns on the final revision; 32 and 29 endpoints at SS). The `shift` constraints time `test_mode` as a test input on `clk` with 2,250 ps of input delay, so those paths fall under the 1,176 ps clock-crossing bound. The flow's own `shift` figures did not show it: its stages read the `func` constraints and then the `shift` ones in one session, and OpenSTA keeps the `func` case analysis on `test_mode`.
 - `rtl` on the base revision: the final netlist does not match the RTL (241 registers, 54 macro inputs and `ahb_hrdata[30]`), while `equiv` proves it equal to the synthesised netlist; the final revision's passes. Cause not found.
 - Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on the flow's own extraction), on memory read-data and write-data registers whose hold cells are of the slowest flavour already; repair needs new cells and a routing ECO.
 - Clock-pin slew at TT on the final revision: 68.2 ps at worst on the flow's own extraction (the base revision passes sign-off's `clocks` at 51.348 ps).
@@ -72,7 +72,7 @@ Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
 - A signed-off layout of the present sources. Run K's sign-off misses are listed here and in signoff/pending; the final revision's complete sign-off run had not ended at this commit.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
-- `shift` setup on paths from `test_mode` (base revision -4,020 ps at SS, 32 endpoints): the `shift` constraints time `test_mode`, which is held for the whole mode, as a test input at the shift clock, and its paths into the AHB slave fall under the clock-crossing bound. The flow's own `shift` timing reads the `shift` constraints after the `func` ones in one session, so it kept `test_mode` at 0 and never saw these paths. Both the constraints and the flow's `shift` sessions need a change, and with it a new layout from global placement.
+- `shift` setup on paths from `test_mode` (base revision -4,020 ps at SS on 32 endpoints, final revision -4,072 ps on 29): the `shift` constraints time `test_mode`, which is held for the whole mode, as a test input at the shift clock, and its paths into the AHB slave fall under the clock-crossing bound. The flow's own `shift` timing reads the `shift` constraints after the `func` ones in one session, so it kept `test_mode` at 0 and never saw these paths. Both the constraints and the flow's `shift` sessions need a change, and with it a new layout from global placement.
 - `rtl` on the base revision: the final netlist does not match the RTL as the check reads it (128 registers differ, 113 registers unmatched, 301 undecided, and 1,116 register names found on one side only), while `equiv` proves the final netlist equal to the synthesised one. The cause was not found; the final revision's `rtl` passes on run K, and run J's netlist of the RTL before the mends passed.
 - Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
 - Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way, and sign-off's `clocks` passes it at 51.348 ps. The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
