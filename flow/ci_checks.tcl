@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint global_place
 set block [ord::get_db_block]
@@ -20,7 +21,7 @@ proc fail {message} {
 # the timer while the file is read; any such warning fails.
 foreach mode {shift func} {
   sta::redirect_string_begin
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   foreach file $extra_sdc {
     read_sdc $file
   }

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint scan
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -301,7 +302,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports test_se]
 repair_design -slew_margin 20 -cap_margin 20
-read_sdc constraints/func.sdc
+read_mode func
 detailed_placement
 
 # CLOCK TREE
@@ -562,7 +563,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $report_dir/cts_skew.rpt
@@ -605,12 +606,12 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_added(func) [expr {[hold_cells] - $hold_start}]
 
 # Hold in the shift mode
-read_sdc constraints/shift.sdc
+read_mode shift
 set hold_before(shift) [hold_census $hold_margin]
 repair_timing -hold -hold_margin $hold_margin
 set hold_added(shift) [expr {[hold_cells] - $hold_start - $hold_added(func)}]
 
-read_sdc constraints/func.sdc
+read_mode func
 detailed_placement
 check_placement
 

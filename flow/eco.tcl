@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -17,12 +18,12 @@ proc report_value {command} {
 proc mode_slacks {} {
   set slacks {}
   foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     dict set slacks $mode setup [report_value {report_worst_slack -max -digits 1}]
     dict set slacks $mode tns [report_value {report_tns -max -digits 1}]
     dict set slacks $mode hold [report_value {report_worst_slack -min -digits 1}]
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   return $slacks
 }
 
@@ -144,7 +145,7 @@ proc setup_swaps {guard} {
     puts "eco: setup swap [$inst getName] [$original getName] to [$faster getName], [get_full_name $endpoint] [format %.1f $before] to [format %.1f [get_property $endpoint slack_max]] ps"
     lappend swapped [list $inst $original [get_full_name $launch]]
   }
-  read_sdc constraints/shift.sdc
+  read_mode shift
   set kept 0
   foreach entry $swapped {
     lassign $entry inst original launch
@@ -155,7 +156,7 @@ proc setup_swaps {guard} {
       incr kept
     }
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   return $kept
 }
 
@@ -271,10 +272,10 @@ if {$eco_in_place} {
   set hold_swap_guard 10.0   ;# ps of setup slack at SS kept by a swapped cell
   set hold_swapped 0
   foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     incr hold_swapped [hold_swaps $hold_swap_guard 5]
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   puts "eco: $hold_swapped swaps for hold"
 } else {
   # DESIGN REPAIR
@@ -283,7 +284,7 @@ if {$eco_in_place} {
   # gave 0.475 ns of slew at SS where the tree's estimate gave none.
   unset_case_analysis [get_ports {test_se test_mode}]
   repair_design -slew_margin 20 -cap_margin 20
-  read_sdc constraints/func.sdc
+  read_mode func
 
   # TIMING REPAIR
   # Setup at SS, then hold at FF in both modes. The hold buffers are freed
@@ -291,9 +292,9 @@ if {$eco_in_place} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
   unset_dont_use [get_lib_cells */HB*xp67_*]
   repair_timing -hold -hold_margin $hold_margin
-  read_sdc constraints/shift.sdc
+  read_mode shift
   repair_timing -hold -hold_margin $hold_margin
-  read_sdc constraints/func.sdc
+  read_mode func
 }
 
 # A flavour whose pin shapes differ from the original's (a few masters of

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint eco_placed
 set block [ord::get_db_block]
@@ -28,7 +29,7 @@ write_db $flow_dir/eco.odb
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 if {[file exists $flow_dir/route.spef]} {
   set spef $flow_dir/route.spef
 } else {
@@ -47,12 +48,12 @@ proc report_value {command} {
 }
 set slacks {}
 foreach mode {func shift} {
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   dict set slacks $mode setup [report_value {report_worst_slack -max -digits 1}]
   dict set slacks $mode tns [report_value {report_tns -max -digits 1}]
   dict set slacks $mode hold [report_value {report_worst_slack -min -digits 1}]
 }
-read_sdc constraints/func.sdc
+read_mode func
 report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/eco_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $report_dir/eco_timing.rpt

@@ -12,7 +12,9 @@ CLOCK_STAGE ?= cts
 PYTHON_EXE ?= python3
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc flow/modes.tcl
+# Placement and scan stitching read the func constraints alone.
+FUNC_SDC_FILES := constraints/common.sdc constraints/func.sdc
 FLOW_SETUP := flow/config.tcl flow/setup.tcl
 
 export TOP FLOW_HOME THREADS DESIGN_JSON TRACKER_ENTRIES VT_LIST CLOCK_PERIOD_PS SOURCES_FILE CHECK_STAGE GPL_TIMING CLOCK_STAGE
@@ -48,13 +50,13 @@ $(FLOW)/floorplan.stamp: $(FLOW)/synth.v FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl,$(VT_LIST))
 
 $(FLOW)/global_place.stamp: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/global_place.tcl,$(VT_LIST) $(GPL_TIMING))
+	$(call stamp,$< $(FLOW_SETUP) $(FUNC_SDC_FILES) flow/global_place.tcl,$(VT_LIST) $(GPL_TIMING))
 
 $(FLOW)/place.stamp: $(FLOW)/global_place.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/place.tcl,$(VT_LIST))
+	$(call stamp,$< $(FLOW_SETUP) $(FUNC_SDC_FILES) flow/place.tcl,$(VT_LIST))
 
 $(FLOW)/scan.stamp: $(FLOW)/place.odb FORCE
-	$(call stamp,$< $(FLOW)/scan_map.tsv $(FLOW_SETUP) $(SDC_FILES) flow/scan.tcl,)
+	$(call stamp,$< $(FLOW)/scan_map.tsv $(FLOW_SETUP) $(FUNC_SDC_FILES) flow/scan.tcl,)
 
 $(FLOW)/cts.stamp: $(FLOW)/scan.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl,$(VT_LIST))

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint cts
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 set_propagated_clock [all_clocks]
 
@@ -64,14 +65,14 @@ global_route -start_incremental
 # The test enables are freed, as at the tree.
 unset_case_analysis [get_ports {test_se test_mode}]
 repair_design -slew_margin 35 -cap_margin 20
-read_sdc constraints/func.sdc
+read_mode func
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/shift.sdc
+read_mode shift
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/func.sdc
+read_mode func
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

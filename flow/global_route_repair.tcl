@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint grt
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 set_propagated_clock [all_clocks]
 
@@ -61,7 +62,7 @@ for {set round 1} {$round <= $rounds && $before_setup < $round_target} {incr rou
   global_route -start_incremental
   unset_case_analysis [get_ports {test_se test_mode}]
   repair_design -slew_margin 35 -cap_margin 20
-  read_sdc constraints/func.sdc
+  read_mode func
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
   detailed_placement
   check_placement

@@ -32,7 +32,7 @@ set leaf_min_gain 3.0      ;# um: a gate nearer than this to its centre stays
 source [file join [file dirname [info script]] leaf_common.tcl]
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 define_process_corner -ext_model_index 0 X
 leaf_extract leaf_before

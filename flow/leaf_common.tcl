@@ -1,5 +1,7 @@
 # Procedures of the clock leaf stage (leaf.tcl, leaf_route.tcl)
 
+source [file join [file dirname [info script]] modes.tcl]
+
 proc report_value {command} {
   sta::redirect_string_begin
   uplevel 1 $command
@@ -10,12 +12,12 @@ proc report_value {command} {
 proc mode_slacks {} {
   set slacks {}
   foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     dict set slacks $mode setup [report_value {report_worst_slack -max -digits 1}]
     dict set slacks $mode tns [report_value {report_tns -max -digits 1}]
     dict set slacks $mode hold [report_value {report_worst_slack -min -digits 1}]
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   return $slacks
 }
 

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 load_checkpoint route
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,12 +18,12 @@ proc report_value {command} {
 proc mode_slacks {} {
   set slacks {}
   foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     dict set slacks $mode setup [report_value {report_worst_slack -max -digits 1}]
     dict set slacks $mode tns [report_value {report_tns -max -digits 1}]
     dict set slacks $mode hold [report_value {report_worst_slack -min -digits 1}]
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   return $slacks
 }
 
@@ -246,15 +247,15 @@ file delete $flow_dir/patch.spef
 # neighbours a weak repeater looks strong enough.
 unset_case_analysis [get_ports {test_se test_mode}]
 repair_design -slew_margin 15 -cap_margin 15
-read_sdc constraints/func.sdc
+read_mode func
 
 # HOLD
 # At FF in both modes, with the hold buffers freed
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/shift.sdc
+read_mode shift
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/func.sdc
+read_mode func
 
 set patched_slacks [mode_slacks]
 set patched_slews [slew_violations]
