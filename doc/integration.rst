@@ -196,7 +196,10 @@ In ``shift`` both clocks run at 200 MHz, and every clock gate is enabled.
 No chain mixes clocks, and the synchronizer stages are not scanned. The
 chain lengths come from scan insertion and are kept in the run records.
 The chip's test controller must hold ``test_mode`` and ``test_se`` at 0 in
-functional use.
+functional use. In scan, ``test_mode`` must be 1 from at least 1,176 ps
+before the first shift edge of either clock until after the last, and the
+outputs must not be sampled from it before a full shift period has passed,
+because the ``shift`` timing treats it as static.
 
 Resets alone and together
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -368,9 +371,11 @@ driver of ``clk`` into every arc. The chip supplies its own drivers. The
 ``shift`` models hold ``test_se``, ``rst_n`` and ``hresetn`` by case
 analysis, as the ``shift`` constraints do, so they time the chains and the
 ports that stay active while they shift. ``test_mode`` carries no case
-analysis and is timed as a test input, because the timer passes no clock
-through a clock gate whose test enable is held at a constant 1. The
-registers behind the gates are then timed in ``shift`` as well.
+analysis, because the timer passes no clock through a clock gate whose test
+enable is held at a constant 1, so the registers behind the gates are timed
+in ``shift`` as well. It is bounded instead as an asynchronous input: at
+most 1,176 ps from the port to any register or clock gate, with no hold
+check, and no timing to the output ports.
 
 We write and read every view with the libraries of one corner in the
 session. With both corners loaded, the fast model took the slow
