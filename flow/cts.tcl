@@ -325,6 +325,39 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# GATES ON BRANCH NETS
+# The builder hangs a gate that it clusters alone straight on a branch net,
+# among the leaf buffers there, where it takes the branch's slow edge (77 ps
+# at TT on a read-queue slot gate in run K's final revision). Such a gate
+# gets a copy of one of those leaf buffers, placed at its clock pin.
+set branch_buffers 0
+foreach net [$block getNets] {
+  set leaf {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaf eq {}} continue
+  foreach pin $sinks {
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_branch_$branch_buffers]
+    set output [odb::dbNet_create $block clknet_branch_$branch_buffers]
+    $output setSigType CLOCK
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[$pin getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr branch_buffers
+  }
+}
+puts "clock pins on branch nets: $branch_buffers, each behind a leaf buffer"
+
 # Leaf buffers of the ungated tree, the only ones a macro may share a
 # parent with
 proc tree_leaves {net} {
@@ -408,7 +441,14 @@ foreach clock {clk hclk} {
 # the centre of their own half. With the copy left beside the gate, run J
 # read 64 ps at TT on registers 20 um from it, 30 ps of that on the copy's
 # own leaf wire, and the longer tree leaf to the two is the lesser cost.
-set split_span 40.0   ;# um
+# A part of more than split_count registers over more than split_count_span
+# is split the same way. In run K's final revision, tag parts of 13 to 17
+# registers over 22 to 26 um read 55 to 68 ps at TT, on 14 to 21 fF of
+# leaf wire behind a gate edge of 26 to 36 ps. Tag parts of 7 registers
+# read at most 51 ps in both revisions.
+set split_span 40.0         ;# um
+set split_count 12
+set split_count_span 20.0   ;# um
 set split_copies 0
 
 proc centre {points} {
@@ -431,7 +471,8 @@ foreach gate [$block getInsts] {
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $split_span * $dbu} continue
+  set extent [expr {max($width, $height) / double($dbu)}]
+  if {$extent <= $split_span && ([llength $points] <= $split_count || $extent <= $split_count_span)} continue
 
   set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $points] / 2}]
