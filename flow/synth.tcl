@@ -71,6 +71,11 @@ memory_map
 # search stalls on the per-entry collection logic. State registers keep
 # the RTL's encoding, so that the netlist can be proved against the RTL
 # register by register.
+# Identical registers of different units (the buffer's set registers, a
+# pick's turn bit) are not merged, so that every RTL register keeps a flop
+# of its own. Merged, run K's base revision failed sign-off's rtl check,
+# which could not pair them.
+setattr -set keep 1 {t:$*dff*}
 synth -top $top -flatten -noshare -nofsm -run :fine
 synth -top $top -noshare -nofsm -run fine:check -noabc
 opt -purge
