@@ -418,3 +418,19 @@ give.
      - 0
      - 0 after 8 iterations
      - 52.5%
+   * - `tenth_pass <tenth_pass.rst>`_, run L, base revision, commit 12bf0fc on run K's synthesis (stopped in global routing)
+     - clock tree
+     - -25.7
+     - -32.1
+     - +8.2
+     - --
+     - --
+     - --
+   * - `tenth_pass <tenth_pass.rst>`_, run L, final revision (stopped in global routing)
+     - clock tree
+     - -1.0
+     - -1.0
+     - +9.1
+     - --
+     - --
+     - --
