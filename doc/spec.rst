@@ -861,7 +861,9 @@ Outputs keep about 55 ps less than inputs, because a flop's clock-to-output
 is longer than its setup. These margins are wide only because every port
 register sits at its pin. A ready input drives only its skid stage, and a
 credit input only its counter. In ``shift`` every port has 2.25 ns, and the
-test ports 45% of the period.
+test ports 45% of the period. ``test_mode`` is static in ``shift``, so it is
+bounded like an asynchronous input instead, to one core period from the
+port with no hold check.
 
 Banks
 ^^^^^
