@@ -55,9 +55,10 @@ Checked on run K's base revision final database at commit 5a46b8b, before
 run L: ``signoff run --early`` passes ``sdc``, ``constrained`` and
 ``exceptions`` ("timed by set_max_delay alone, with no port budget:
 hresetn, rst_n, test_mode"), and ``signoff run --only
-slack,sdc,constrained,exceptions,clocks`` passes every ``slack`` item; its
-only failure is the pending row of the old miss, under which nothing fails
-any more.
+slack,sdc,constrained,exceptions,clocks`` (two cores, 3 h 20 min) passes
+``sdc``, ``constrained``, ``exceptions``, ``clocks`` and every ``slack``
+item; its only failure is the pending row of the old miss, under which
+nothing fails any more.
 
 .. code-block:: text
 
