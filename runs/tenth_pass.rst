@@ -163,3 +163,35 @@ Run M is ``make build/flow/floorplan.odb``, then ``make
 build/flow/final.gds`` and ``make fwd-final`` side by side, all at
 ``THREADS=4`` as in run K, started at 17:18 from commit 6657982 in an
 empty build folder.
+
+.. code-block:: text
+
+                                       run M base    run M final
+   flip-flops after synthesis          25,350        25,201
+   cells after synthesis               86,535        84,684
+   placement: utilization              47.7%         47.0%
+   tree: gate copies, wide parts       1,796 / 352   1,733 / 299
+   gates on branch nets given a leaf   0             0
+   tree: hold cells func / shift       9,922 / 39    9,786 / 22
+   tree: setup WNS / TNS, SS           -83.3 ps / -25,576 ps   -37.2 ps / -1,132 ps
+   tree: hold WNS, FF                  +9.6 ps       +9.6 ps
+   tree: latest clock arrival, SS      340.6 ps      318.1 ps
+
+Both tree stages ended at 19:05 (47 and 48 minutes). The base revision's
+tree ends far worse in setup than run K's (-25.6 ps, TNS -31.8 ps) and run
+L's on the same tree stage. Its worst paths run from the snoop line
+registers through the tag compare into the enables of buffer tag gates,
+with a hold cell of 131 ps on the launch register's output and 338 ps of
+slew at the gate enable behind a wire buffer driving seven copies (41 fF):
+
+.. code-block:: text
+
+     3    4.3   57.8   83.0  370.5 v snoop_line[22]_reg/QN (SDFHx1_ASAP7_75t_L)
+     1    1.5   47.7  131.4  501.9 v hold36527/Y (HB4xp67_ASAP7_75t_R)
+     7   41.0   16.9   38.8 1272.6 v wire26109/Y (BUFx16f_ASAP7_75t_R)
+               338.2  112.8 1385.3 v u_vb_tags.g_set[42].g_tag[0].u_tag_gate.u_icg_3_split/ENA (ICGx4_ASAP7_75t_SL)
+                             -83.3   slack (VIOLATED)
+
+These enable nets are what global routing's design repair and second
+repair took back to within a third of a picosecond in run K. Global
+routing of run M started at 19:05 for both revisions.
