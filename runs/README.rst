@@ -434,3 +434,19 @@ give.
      - --
      - --
      - --
+   * - `tenth_pass <tenth_pass.rst>`_, run M, base revision, commit 6657982 from an empty build folder
+     - clock tree
+     - -83.3
+     - -25,576
+     - +9.6
+     - --
+     - --
+     - 47.7% at placement
+   * - `tenth_pass <tenth_pass.rst>`_, run M, final revision
+     - clock tree
+     - -37.2
+     - -1,132
+     - +9.6
+     - --
+     - --
+     - 47.0% at placement

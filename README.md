@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the base revision's final database from run K, of the present sources.
 
-**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources, and run M, a new layout of both revisions from synthesis at commit 6657982, had not reached detailed routing at this commit (runs/tenth_pass.rst):
+**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources, and run M, a new layout of both revisions from synthesis at commit 6657982, was in global routing at this commit, after tree stages that end at -83.3 ps (base) and -37.2 ps (final revision) of setup on placement parasitics (runs/tenth_pass.rst):
 
 - `shift` setup on every path from `test_mode` (-4.020 ns at SS on the base revision, -4.072 ns on the final revision): the `shift` constraints timed `test_mode` as a test input with 2,250 ps of input delay, so its paths into the AHB slave fell under the 1,176 ps clock-crossing bound. They now bound it as the static input that it is, like the asynchronous resets, and the flow's stages no longer keep the `func` case analysis when they switch to `shift` (flow/modes.tcl). Sign-off's `slack` on run K's base database with the present constraints passes every item (`shift` +156.3 ps at SS).
 - `rtl` on the base revision: the RTL registers without a partner in the netlist were those that synthesis had merged with an identical register of another unit. Synthesis now keeps flip-flops apart, and `rtl` passes on the synthesised netlist of commit 6657982 (sign-off `rtl` alone on it; it fails on run K's synthesis in the same way as on run K's final netlist).
@@ -70,7 +70,7 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- A layout and sign-off of the present sources: run M (from commit 6657982, runs/tenth_pass.rst) had not reached detailed routing at this commit. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails.
+- A layout and sign-off of the present sources: run M (from commit 6657982, runs/tenth_pass.rst) was in global routing at this commit. Its base revision's tree stage ends at -83.3 ps (TNS -25.6 ns) on tag gate enables, against -25.6 ps in run K, for global routing's repairs to take back. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
 - `shift` setup on paths from `test_mode` in run K (base revision -4,020 ps at SS, final revision -4,072 ps): mended in the constraints and the flow's sessions after run K, and passed by sign-off's `slack` on run K's base database; not yet signed off on a layout made with them.
 - `rtl` on run K's base revision: the check could not pair registers that synthesis had merged across units. Synthesis keeps them apart since commit 6657982, and `rtl` passes on that synthesised netlist; not yet run on a final netlist.
