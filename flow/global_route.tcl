@@ -67,7 +67,14 @@ unset_case_analysis [get_ports {test_se test_mode}]
 repair_design -slew_margin 35 -cap_margin 20
 read_mode func
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+# Setup repair removes no buffers here. A removed buffer joins two routed
+# nets into one that the incremental router must route again, and the
+# repair judges the move before that route. In run M's base revision setup
+# repair removed 108 buffers on the tag gates' enable trees and went from
+# -203 ps to -527 ps, and the reroute after it ended with congestion; with
+# no buffer removed the same database went from -203 ps to -35.9 ps and
+# hold repair reached its margin (runs/tenth_pass.rst).
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin $hold_margin
 read_mode shift
