@@ -450,3 +450,35 @@ give.
      - --
      - --
      - 47.0% at placement
+   * - `tenth_pass <tenth_pass.rst>`_, run M, base revision, first global routing (stopped)
+     - global route, setup repair
+     - -526.9
+     - -74,742
+     - -31.2
+     - congestion reported
+     - --
+     - --
+   * - `tenth_pass <tenth_pass.rst>`_, run M, base revision, global routing with no buffer removal (commit 7205f72)
+     - global route, second repair
+     - -1.0
+     - -1.0
+     - +0.4
+     - 0
+     - --
+     - --
+   * - `tenth_pass <tenth_pass.rst>`_, run M, final revision
+     - global route, second repair
+     - -25.9
+     - -321.9
+     - +7.9
+     - 0
+     - --
+     - --
+   * - `tenth_pass <tenth_pass.rst>`_, run M, final revision
+     - detailed route, ECO in place, own extraction
+     - +1.1
+     - 0
+     - +0.1
+     - 0
+     - 0 after 5 iterations
+     - 52.5%

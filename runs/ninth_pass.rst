@@ -233,8 +233,9 @@ budget counted from a mean of 201.1 ps. The in-place ECO swaps only a
 cell's threshold flavour, so it has nothing left to swap here; the
 repair needs new hold cells and a routing ECO, which this run did not
 make. After the second repair at global routing, hold read +8.7 ps at worst. GDS at
-07:22. The layout picture runs/etawah_ha_fwd_final.png is this final
-database (scripts/layout_picture.tcl run on it directly). The hold miss is in signoff/pending with the ECO's figure.
+07:22. The layout picture runs/etawah_ha_fwd_final.png was this final
+database (scripts/layout_picture.tcl run on it directly) until run M's
+final revision replaced it (runs/tenth_pass.rst). The hold miss is in signoff/pending with the ECO's figure.
 
 Clock-pin slew at TT, final revision. The same OpenSTA session as for
 the base revision, run on the final revision's final database beside its

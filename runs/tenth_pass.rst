@@ -195,3 +195,139 @@ slew at the gate enable behind a wire buffer driving seven copies (41 fF):
 These enable nets are what global routing's design repair and second
 repair took back to within a third of a picosecond in run K. Global
 routing of run M started at 19:05 for both revisions.
+
+Shift with the present constraints on run K's layouts
+-----------------------------------------------------
+
+Sign-off's timing checks were run on run K's final revision database with
+the ``shift`` constraints of commit 0ea4bf0 (``signoff run
+signoff/etawah_ha_fwd.toml --only slack,sdc,constrained,exceptions,clocks
+-j 3`` in a folder of its own). ``slack`` passes 37 of its 39 items; the two
+that fail are the final revision's hold at FF in both modes, -4.557 ps on 14
+endpoints, which is run K's pending row and is not a ``shift`` path. The
+figures, worst of each report (the run took 3 h 41 min, most of it in the
+exception audit):
+
+.. code-block:: text
+
+   final revision, run K     setup       hold
+   func, SS              +2.9 ps    +15.6 ps
+   func, TT            +212.3 ps     +8.8 ps
+   func, FF            +278.3 ps     -4.6 ps   mc_rdata[137] to u_mem_port.rdata_pin_q[137] (pending)
+   shift, SS           +249.9 ps    +15.6 ps
+   shift, TT           +543.2 ps     +8.8 ps
+   shift, FF           +680.3 ps     -4.6 ps   the same 14 endpoints (pending)
+
+``sdc``, ``constrained`` and ``exceptions`` pass, as on the base revision.
+``clocks`` passes 14 of its 16 items and fails clock-pin slew at TT in
+both modes at 68.153 ps on 12 of 25,153 pins, run K's other pending row of
+this revision. Under the present constraints nothing fails on run K's final
+revision that is not already in signoff/pending.
+
+The hand-off views of both revisions were written from run K's final
+databases with the same constraint files (``make views`` and the final
+revision's views target, each with ``-o`` on the final GDS so that the
+present flow did not rebuild run K's layout; ``THREADS=2 VIEWS_JOBS=2``).
+Every view was read back: 90 PASS, 0 FAIL for each revision (41 and 46
+minutes). The ``shift`` views now time the registers behind clock gates;
+their own timing reports, read from the written SPEF:
+
+.. code-block:: text
+
+                        shift setup   shift hold   func setup   func hold
+   base, SS               +156.32 ps    +20.64 ps     +0.19 ps   +20.64 ps
+   base, FF               +558.74 ps     +0.01 ps   +208.74 ps    +0.01 ps
+   final revision, SS     +249.86 ps    +15.60 ps     +2.87 ps   +15.60 ps
+   final revision, FF     +680.25 ps     -4.56 ps   +278.33 ps    -4.56 ps  (14 endpoints, pending)
+
+These are run K's layouts, of the present RTL but not of the present flow
+and synthesis; the views and sign-off of run M replace them once it is
+routed.
+
+Run M, global routing
+---------------------
+
+Run M's make commands were stopped with their session in global routing
+and started again in the same build folder; the stamps kept every stage up
+to the clock tree. The final revision ran global routing with the stage as
+it was at commit 6657982. The base revision's first global routing failed:
+
+.. code-block:: text
+
+   base, global routing     setup WNS   setup TNS     endpoints   removed buffers
+   before repair            -203.2 ps   -25,504 ps    3,412
+   setup repair, pass 1294  -569.0 ps   -66,032 ps    3,412       108
+   setup repair, end        -526.9 ps   -74,742 ps    542         108
+
+Hold repair then found 998 endpoints at -31.2 ps and could insert one
+buffer, since every path it might slow already missed setup. The reroute
+after repair reported congestion (GRT-0115) but wrote no congestion
+report, so the stage's overflow check read none; the stage stopped at its
+report step, where global-route parasitics were not available (EST-0005).
+The worst paths at the start run from the snoop line registers through the
+tag compare into the enables of tag gate copies, over a buffer tree of 52
+and 26 loads and four wire buffers, with the 131 ps hold cell that the
+tree stage put on the launch register's output. The base revision's
+repair removed 108 buffers, against 12 in run K's base revision (-96 ps to
+-128 ps) and 25 in run M's final revision (-143 ps to -159 ps); each
+removal joins two routed nets into one that the incremental router routes
+again after the repair has judged the move.
+
+Global routing's setup repair now removes no buffers (commit 7205f72). The
+base revision was run again from its tree database with that change, in a
+copy of the stage that differs from the commit only by its comment:
+
+.. code-block:: text
+
+                                   run M base   run M final   run K base   run K final
+   before repair                   -203.2 ps    -143.1 ps     -96.0 ps     -118.3 ps
+   after setup repair              -35.9 ps     -158.8 ps     -128.3 ps    -239.0 ps
+   hold repair, buffers            603          513           458          423
+   end of stage (final routes)     -62.7 ps     -22.3 ps      -128.2 ps    -239.1 ps
+   end of stage, TNS               -3,527 ps    -155 ps       -1,222 ps    -962 ps
+   second repair, round 1          -23.4 ps     -25.9 ps      -0.3 ps      -16.4 ps
+   second repair, round 2          -1.0 ps      --            --           0.0 ps
+   hold after the second repair    +0.4 ps      +7.9 ps       +8.5 ps      +8.7 ps
+
+The final revision's second repair read -22.2 ps before its first round
+and -25.9 ps after it, and the stage kept the round: it stops when a round
+does not gain, but keeps that round's result. The base revision's second
+repair, which repairs no hold, left hold at +0.4 ps against a margin of 10
+ps; the ECO's hold swaps work on the routed extraction. Its global routing ran
+without the change above, so the two revisions of run M are not of one
+flow in that stage; a layout of both from the committed flow needs the
+final revision's global routing again.
+
+Run M, detailed routing and ECO
+-------------------------------
+
+.. code-block:: text
+
+                                       run M final
+   detailed route                      0 violations after 5 iterations, 1 h 17 min at 12 threads
+   routed, own extraction: func setup  -21.3 ps (TNS -178.2 ps)
+   routed, own extraction: hold, FF    -3.7 ps
+   ECO in place                        31 threshold swaps, 11 of them for hold, no register swap
+   after the ECO: func setup, SS       +1.1 ps
+   after the ECO: hold, FF             +0.1 ps (both modes)
+   after the ECO: shift setup, SS      +188.3 ps
+
+The final revision's final database and GDS were written 2 h 27 min
+after its detailed routing began. The project's own checks on it, run
+as the sign-off target runs them (``CLOCK_STAGE=final`` and the final
+netlist with the tree stage's chain table):
+
+.. code-block:: text
+
+   check                   run M final revision
+   clock tree, SS          insertion delay 337.2 ps (at most 350), skew 71.5 ps (at most 80): PASS
+   clock tree, FF          insertion delay 247.8 ps, skew 59.3 ps: PASS
+   utilization             52.5 % (42 to 56 %): PASS
+   SLVT share              8.4 % of 111,465 cells (at most 25 %): PASS
+   scan shift              17 chains, 1,890 cycles on the final netlist: PASS
+   four-state              12 control outputs known in 532 checks: PASS
+
+The layout picture runs/etawah_ha_fwd_final.png is now this final database
+(``make final-picture`` on the final revision's build folder). The picture
+in the README stays run K's base revision until run M's base revision is
+routed.

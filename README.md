@@ -6,16 +6,16 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 <img src="runs/etawah_ha_final.png" alt="Base revision, routed" width="480">
 
-The picture is the base revision's final database from run K, of the present sources.
+The picture is the base revision's final database from run K, of the mended RTL.
 
-**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources, and run M, a new layout of both revisions from synthesis at commit 6657982, was in global routing at this commit, after tree stages that end at -83.3 ps (base) and -37.2 ps (final revision) of setup on placement parasitics (runs/tenth_pass.rst):
+**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources. Run M (runs/tenth_pass.rst) is a new layout of both revisions from synthesis at commit 6657982. Its final revision is routed with no router violation and written to GDS; after the in-place ECO it reads +1.1 ps of setup at SS and +0.1 ps of hold at FF on the flow's own extraction, and its own checks pass (clock tree 337.2 ps insertion delay and 71.5 ps skew at SS, utilization 52.5%, SLVT share 8.4%, scan shift, four-state); its sign-off run had not ended at this commit. Its base revision's first global routing failed (-527 ps after a setup repair that removed 108 buffers); global routing's setup repair now removes no buffers (commit 7205f72), and with it the base revision left global routing at -1.0 ps and was in detailed routing at this commit. The final revision's global routing ran before that change. The four misses of run K:
 
-- `shift` setup on every path from `test_mode` (-4.020 ns at SS on the base revision, -4.072 ns on the final revision): the `shift` constraints timed `test_mode` as a test input with 2,250 ps of input delay, so its paths into the AHB slave fell under the 1,176 ps clock-crossing bound. They now bound it as the static input that it is, like the asynchronous resets, and the flow's stages no longer keep the `func` case analysis when they switch to `shift` (flow/modes.tcl). Sign-off's `slack` on run K's base database with the present constraints passes every item (`shift` +156.3 ps at SS).
+- `shift` setup on every path from `test_mode` (-4.020 ns at SS on the base revision, -4.072 ns on the final revision): the `shift` constraints timed `test_mode` as a test input with 2,250 ps of input delay, so its paths into the AHB slave fell under the 1,176 ps clock-crossing bound. They now bound it as the static input that it is, like the asynchronous resets, and the flow's stages no longer keep the `func` case analysis when they switch to `shift` (flow/modes.tcl). Sign-off's `slack` on run K's databases with the present constraints passes every `shift` setup item (+156.3 ps at SS on the base revision, +249.9 ps on the final revision), and the `shift` views written from them time the registers behind clock gates.
 - `rtl` on the base revision: the RTL registers without a partner in the netlist were those that synthesis had merged with an identical register of another unit. Synthesis now keeps flip-flops apart, and `rtl` passes on the synthesised netlist of commit 6657982 (sign-off `rtl` alone on it; it fails on run K's synthesis in the same way as on run K's final netlist).
 - Clock-pin slew at TT on run K's final revision: 68.2 ps at worst on the flow's own extraction (13 pins over 60 ps), from tag gate parts of 13 to 17 registers within 26 um that the split rule kept whole and a slot gate hung on a branch net of the tree (77.3 ps). The tree stage's change for both is measured only on placement parasitics so far; insertion delay and skew keep 6 to 10 ps and 5 to 10 ps of margin, and the extra gate copies may use some of it.
-- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; no change was made for it.
+- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; no change was made for it. Run M's final revision reads +0.1 ps on the flow's own extraction after its ECO (-3.7 ps routed, 11 threshold swaps for hold), not yet signed off.
 
-Run K's base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. The final revision's complete sign-off run was stopped by the end of its session; the checks that had reported are listed in runs/ninth_pass.rst. signoff/pending keeps run K's misses that run M has yet to show mended (base `rtl`, the final revision's clock-pin slew and hold) and the request rate; the `shift` rows left it with the new constraints, under which nothing on run K's base database fails.
+Run K's base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. The final revision's complete sign-off run was stopped by the end of its session; the checks that had reported are listed in runs/ninth_pass.rst. Sign-off's timing checks (`slack`, `sdc`, `constrained`, `exceptions`, `clocks`) on run K's final revision with the present constraints fail only on that revision's two pending rows (hold at FF, clock-pin slew at TT 68.153 ps). signoff/pending keeps run K's misses that run M has yet to show mended (base `rtl`, the final revision's clock-pin slew and hold) and the request rate; the `shift` rows left it with the new constraints, under which nothing on run K's databases fails.
 
 Run J (runs/eighth_pass.rst) is the last layout whose sign-off runs ended on both revisions; it is of the RTL before the mends, with `shift` constraints that held `test_mode` at 1, so about four fifths of the registers were untimed in `shift`. Its base revision read SIGNOFF FAIL on clock-pin slew at TT (63.972 ps) and its final revision SIGNOFF OPEN on the same item (61.672 ps).
 
@@ -27,8 +27,8 @@ Figures name the run that made them. Layout figures are run K's (runs/ninth_pass
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift`: -4,020 ps on paths from `test_mode` under run K's constraints, +156.3 ps under the present ones (sign-off `slack` alone on run K's database) | `func` met: +2.874 ps (sign-off `slack`); `shift`: -4,072 ps on paths from `test_mode` under run K's constraints; the present ones were not run on this revision |
-| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -4.557 ps in both modes on 14 endpoints (sign-off `slack`, pending) |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift`: -4,020 ps on paths from `test_mode` under run K's constraints, +156.3 ps under the present ones (sign-off `slack` alone on run K's database) | `func` met: +2.874 ps (sign-off `slack`); `shift`: -4,072 ps on paths from `test_mode` under run K's constraints, +249.9 ps under the present ones (sign-off `slack` alone on run K's database) |
+| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -4.557 ps in both modes on 14 endpoints (sign-off `slack`, pending); run M: +0.1 ps after the ECO on own extraction, not signed off |
 | slew | at most 0.32 ns | met (sign-off `electrical`) | met (sign-off `electrical`) |
 | AHB clock | 5.0 ns | met in `func`; in `shift` see the core clock row (sign-off `slack`) | as for the base revision (sign-off `slack`) |
 | clock insertion delay | at most 350 ps | met: 340.1 ps at SS, 255.0 ps at FF (own extraction) | met: 343.6 ps at SS, 247.7 ps at FF (own extraction) |
@@ -65,18 +65,20 @@ Closed:
 - Both revisions of run K (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
 - Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners`, `power`, `exceptions`, `constrained`, `clocks` (clock-pin slew at TT 51.348 ps, the miss of run J mended), `sdc`, `ir` and `routing` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
 - Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst); it was not run on run K.
-- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it: run J's views pass all 90 read-back checks for each revision. No views were written from run K, and the `shift` views written from the present constraints would carry the `shift` miss below.
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Views written from run K's final databases with the present constraints pass all 90 read-back checks for each revision; their `shift` views time the registers behind clock gates (+156.32 ps and +249.86 ps of `shift` setup at SS), and the final revision's FF views carry its pending hold miss (-4.56 ps). No views were written from run M.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- A layout and sign-off of the present sources: run M (from commit 6657982, runs/tenth_pass.rst) was in global routing at this commit. Its base revision's tree stage ends at -83.3 ps (TNS -25.6 ns) on tag gate enables, against -25.6 ps in run K, for global routing's repairs to take back. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails.
+- A layout and sign-off of the present sources: run M (from commit 6657982, runs/tenth_pass.rst) has its final revision at GDS and its base revision in detailed routing at this commit, and no sign-off run of it had ended. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails. Run M's final revision was routed globally before the change of commit 7205f72, so the two revisions differ in that stage's setup repair; a layout of both from one flow needs the final revision's global routing again (about 4 h to GDS).
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
-- `shift` setup on paths from `test_mode` in run K (base revision -4,020 ps at SS, final revision -4,072 ps): mended in the constraints and the flow's sessions after run K, and passed by sign-off's `slack` on run K's base database; not yet signed off on a layout made with them.
+- `shift` setup on paths from `test_mode` in run K (base revision -4,020 ps at SS, final revision -4,072 ps): mended in the constraints and the flow's sessions after run K, and passed by sign-off's `slack` on run K's databases of both revisions; not yet signed off on a layout made with them.
 - `rtl` on run K's base revision: the check could not pair registers that synthesis had merged across units. Synthesis keeps them apart since commit 6657982, and `rtl` passes on that synthesised netlist; not yet run on a final netlist.
 - Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
 - Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way, and sign-off's `clocks` passes it at 51.348 ps. The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
-- Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction.
+- Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction. Run M's final revision leaves its ECO at +1.1 ps and +0.1 ps.
+- Global routing's second repair keeps a round that did not gain: run M's final revision read -22.2 ps before its one round and -25.9 ps after it. Global routing's overflow check reads the router's congestion report, which the reroute after repair did not write when it reported congestion (run M's first base attempt); that attempt stopped at a later step, but the check itself would not have failed.
+- The tree stage's hold repair puts hold cells on launch registers whose other loads are setup-critical: in run M's base revision a 131 ps cell on `snoop_line[22]` sits on the tag compare path into the tag gate enables, the worst path of the tree and global routing stages.
 - `make signoff` end to end: it does not fit in one session on this machine. Synthesis to global routing takes about 2 h 30 min for both revisions side by side; the two detailed routes must take turns (about 1 h 30 min each with pin access at 12 threads); each sign-off run takes about 2 h 30 min to 3 h. Run K ran it in parts over two sessions.
 - Hold cells: the tree and its repair add 9,676 cells in `func` on run K's base revision and 9,353 on the final revision.
 
