@@ -103,6 +103,14 @@ hilomap -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary 
 insbuf -buf BUFx2_ASAP7_75t_$primary A Y
 opt_clean -purge
 
+# The keep above also holds flip-flops whose output nothing reads, such as
+# write-data register bits that fall in no register field, and with them
+# inputs that the design does not read. Once mapping is done nothing merges
+# any more, so the keep is lifted and opt_clean removes those flip-flops and
+# the logic that only they read; it merges no cells.
+setattr -unset keep t:*DFF*
+opt_clean -purge
+
 # REPORTS AND NETLIST
 tee -o $flow_dir/reports/synth_check.txt check -mapped
 tee -o $flow_dir/reports/synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
