@@ -8,14 +8,14 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the base revision's final database from run K, of the mended RTL.
 
-**Status: not signed off, and no release.** Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources. Run M (runs/tenth_pass.rst) is a new layout of both revisions from synthesis at commit 6657982. Its final revision is routed with no router violation and written to GDS; after the in-place ECO it reads +1.1 ps of setup at SS and +0.1 ps of hold at FF on the flow's own extraction, and its own checks pass (clock tree 337.2 ps insertion delay and 71.5 ps skew at SS, utilization 52.5%, SLVT share 8.4%, scan shift, four-state); its sign-off run had not ended at this commit. Its base revision's first global routing failed (-527 ps after a setup repair that removed 108 buffers); global routing's setup repair now removes no buffers (commit 7205f72), and with it the base revision left global routing at -1.0 ps and was in detailed routing at this commit. The final revision's global routing ran before that change. The four misses of run K:
+**Status: not signed off, and no release.** The present sources have no finished layout. Run N (runs/eleventh_pass.rst) lays out both revisions from synthesis at commit 72aac57 and was in the clock tree stage at this commit; it has no routed database and no sign-off yet. Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources. Run M (runs/tenth_pass.rst), from synthesis at commit 6657982, took its final revision to GDS (+1.1 ps setup at SS and +0.1 ps hold at FF on the flow's own extraction after the in-place ECO); a sign-off run of it failed `structure`, because synthesis's keep on every flip-flop also kept flip-flops that nothing reads, so inputs listed as unread reached them. Synthesis removes those flip-flops since commit 72aac57, and run N starts again from synthesis. The four misses of run K:
 
 - `shift` setup on every path from `test_mode` (-4.020 ns at SS on the base revision, -4.072 ns on the final revision): the `shift` constraints timed `test_mode` as a test input with 2,250 ps of input delay, so its paths into the AHB slave fell under the 1,176 ps clock-crossing bound. They now bound it as the static input that it is, like the asynchronous resets, and the flow's stages no longer keep the `func` case analysis when they switch to `shift` (flow/modes.tcl). Sign-off's `slack` on run K's databases with the present constraints passes every `shift` setup item (+156.3 ps at SS on the base revision, +249.9 ps on the final revision), and the `shift` views written from them time the registers behind clock gates.
-- `rtl` on the base revision: the RTL registers without a partner in the netlist were those that synthesis had merged with an identical register of another unit. Synthesis now keeps flip-flops apart, and `rtl` passes on the synthesised netlist of commit 6657982 (sign-off `rtl` alone on it; it fails on run K's synthesis in the same way as on run K's final netlist).
+- `rtl` on the base revision: the RTL registers without a partner in the netlist were those that synthesis had merged with an identical register of another unit. Synthesis now keeps flip-flops apart and removes, after mapping, those that nothing reads; `rtl` passes on the synthesised netlists of both revisions of commit 72aac57 (sign-off `rtl` alone on each, read into its floorplan database), and the pending row of this miss has left signoff/pending.
 - Clock-pin slew at TT on run K's final revision: 68.2 ps at worst on the flow's own extraction (13 pins over 60 ps), from tag gate parts of 13 to 17 registers within 26 um that the split rule kept whole and a slot gate hung on a branch net of the tree (77.3 ps). The tree stage's change for both is measured only on placement parasitics so far; insertion delay and skew keep 6 to 10 ps and 5 to 10 ps of margin, and the extra gate copies may use some of it.
 - Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; no change was made for it. Run M's final revision reads +0.1 ps on the flow's own extraction after its ECO (-3.7 ps routed, 11 threshold swaps for hold), not yet signed off.
 
-Run K's base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. The final revision's complete sign-off run was stopped by the end of its session; the checks that had reported are listed in runs/ninth_pass.rst. Sign-off's timing checks (`slack`, `sdc`, `constrained`, `exceptions`, `clocks`) on run K's final revision with the present constraints fail only on that revision's two pending rows (hold at FF, clock-pin slew at TT 68.153 ps). signoff/pending keeps run K's misses that run M has yet to show mended (base `rtl`, the final revision's clock-pin slew and hold) and the request rate; the `shift` rows left it with the new constraints, under which nothing on run K's databases fails.
+Run K's base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. The final revision's complete sign-off run was stopped by the end of its session; the checks that had reported are listed in runs/ninth_pass.rst. Sign-off's timing checks (`slack`, `sdc`, `constrained`, `exceptions`, `clocks`) on run K's final revision with the present constraints fail only on that revision's two pending rows (hold at FF, clock-pin slew at TT 68.153 ps). signoff/pending keeps run K's misses on the final revision that no later layout has yet shown mended (clock-pin slew at TT and hold at FF) and the request rate; the `shift` rows left it with the new constraints, under which nothing on run K's databases fails, and the base revision's `rtl` row left it once `rtl` passed on run N's synthesised netlist.
 
 Run J (runs/eighth_pass.rst) is the last layout whose sign-off runs ended on both revisions; it is of the RTL before the mends, with `shift` constraints that held `test_mode` at 1, so about four fifths of the registers were untimed in `shift`. Its base revision read SIGNOFF FAIL on clock-pin slew at TT (63.972 ps) and its final revision SIGNOFF OPEN on the same item (61.672 ps).
 
@@ -39,7 +39,7 @@ Figures name the run that made them. Layout figures are run K's (runs/ninth_pass
 | detailed route | no violation | 0 after 10 iterations (1 h 17 min at 12 threads) | 0 after 8 iterations (1 h 13 min at 12 threads) |
 | DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | passes (sign-off `drc`, 107 of 532 windows) |
 | LVS (sign-off) | clean | passes (sign-off `lvs`) | passes (sign-off `lvs`) |
-| final netlist against the RTL (sign-off) | proved or simulated equal | not met in run K: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending); the synthesised netlist of commit 6657982 passes (sign-off `rtl` alone) | passes (sign-off `rtl`; 72 of 77,752 compare points on random cycles) |
+| final netlist against the RTL (sign-off) | proved or simulated equal | not met in run K: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending); the synthesised netlists of commit 72aac57 pass (sign-off `rtl` alone) | passes (sign-off `rtl`; 72 of 77,752 compare points on random cycles) |
 | static IR drop | at most 3% per rail | passes: 1.54% (9.69 mV) (sign-off `ir`) | not yet reported |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um | passes sign-off's `frozen` check |
 | request to snoop | at most 4 cycles | 3 | 3 |
@@ -60,7 +60,7 @@ Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
 - RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 645a0ca. The mutant draw on the mended RTL left three survivors, each now caught by a case at the ports (all 30 caught by `signoff run --only mutants` on the RTL and bench of commit 645a0ca). Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift`, and bound `test_mode` as a static input; the flow's stages lift one mode's case analysis before they read the other's (both new after run K). A wide gate part's gate and its second copy sit at the centres of their halves (new in run K), and parts of more than 12 registers over 20 um are split as well (new after run K). Synthesis keeps identical registers of different units apart (new after run K).
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift`, and bound `test_mode` as a static input; the flow's stages lift one mode's case analysis before they read the other's (both new after run K). A wide gate part's gate and its second copy sit at the centres of their halves (new in run K), and parts of more than 12 registers over 20 um are split as well (new after run K). Synthesis keeps identical registers of different units apart (new after run K) and removes flip-flops that nothing reads after mapping (new after run M).
 - Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
 - Both revisions of run K (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
 - Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners`, `power`, `exceptions`, `constrained`, `clocks` (clock-pin slew at TT 51.348 ps, the miss of run J mended), `sdc`, `ir` and `routing` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
@@ -70,10 +70,10 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- A layout and sign-off of the present sources: run M (from commit 6657982, runs/tenth_pass.rst) has its final revision at GDS and its base revision in detailed routing at this commit, and no sign-off run of it had ended. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails. Run M's final revision was routed globally before the change of commit 7205f72, so the two revisions differ in that stage's setup repair; a layout of both from one flow needs the final revision's global routing again (about 4 h to GDS).
+- A layout and sign-off of the present sources: run N (from commit 72aac57, runs/eleventh_pass.rst) was in the clock tree stage of both revisions at this commit. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails. Run M's layouts are of a synthesis that kept unloaded flip-flops and fail sign-off's `structure`.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
 - `shift` setup on paths from `test_mode` in run K (base revision -4,020 ps at SS, final revision -4,072 ps): mended in the constraints and the flow's sessions after run K, and passed by sign-off's `slack` on run K's databases of both revisions; not yet signed off on a layout made with them.
-- `rtl` on run K's base revision: the check could not pair registers that synthesis had merged across units. Synthesis keeps them apart since commit 6657982, and `rtl` passes on that synthesised netlist; not yet run on a final netlist.
+- `rtl` on run K's base revision: the check could not pair registers that synthesis had merged across units. Synthesis keeps them apart since commit 6657982, and `rtl` passes on the synthesised netlists of commit 72aac57; not yet run on a final netlist.
 - Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
 - Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way, and sign-off's `clocks` passes it at 51.348 ps. The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
 - Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction. Run M's final revision leaves its ECO at +1.1 ps and +0.1 ps.
