@@ -63,7 +63,12 @@ for {set round 1} {$round <= $rounds && $before_setup < $round_target} {incr rou
   unset_case_analysis [get_ports {test_se test_mode}]
   repair_design -slew_margin 35 -cap_margin 20
   read_mode func
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+  # No buffer removal, as in the first repair (flow/global_route.tcl): in
+  # run N's final revision this repair removed 9 buffers, joined four copies
+  # of one tag gate, 140 um apart, on one enable net (71 fF, a 480 ps edge
+  # at SS after the reroute, after design repair had run) and ended at
+  # -66.7 ps against -63.1 ps before it.
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
   detailed_placement
   check_placement
 

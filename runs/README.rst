@@ -482,3 +482,19 @@ give.
      - 0
      - 0 after 5 iterations
      - 52.5%
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, base revision, commit 72aac57 from an empty build folder
+     - clock tree
+     - -40.0
+     - -3,380
+     - +9.8
+     - --
+     - --
+     - 47.7% at placement
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, final revision
+     - clock tree
+     - -54.5
+     - -5,513
+     - +9.7
+     - --
+     - --
+     - 47.0% at placement

@@ -51,3 +51,17 @@ build/flow/final.gds`` and ``make fwd-final`` side by side, all at
 ``THREADS=4`` (detailed routing at 12 threads under the route lock, one
 revision at a time), started at 23:53 from commit 72aac57 in an empty build
 folder.
+
+.. code-block:: text
+
+                                       run M base    run N base    run M final   run N final
+   placement: utilization              47.7%         47.7%         47.0%         47.0%
+   tree: gate copies, wide parts       1,796 / 352   1,777 / 355   1,733 / 299   1,728 / 319
+   tree: hold cells func / shift       9,922 / 39    9,854 / 36    9,786 / 22    9,724 / 22
+   tree: setup WNS, SS                 -83.3 ps      -40.0 ps      -37.2 ps      -54.5 ps
+   tree: setup TNS, SS                 -25,576 ps    -3,380 ps     -1,132 ps     -5,513 ps
+   tree: hold WNS, FF                  +9.6 ps       +9.8 ps       +9.6 ps       +9.7 ps
+
+Synthesis to the end of the tree stage took 52 minutes for the base
+revision and 46 for the final revision (run M: 1 h 47 min). The tree
+stage's figures are on placement parasitics.
