@@ -65,3 +65,31 @@ folder.
 Synthesis to the end of the tree stage took 52 minutes for the base
 revision and 46 for the final revision (run M: 1 h 47 min). The tree
 stage's figures are on placement parasitics.
+
+Global routing
+--------------
+
+The final revision's global routing ended its first repair at -63.1 ps
+(TNS -1,033.5 ps, hold +7.9 ps at FF, no overflow). Its second repair, on
+the final global routes, ended at -66.7 ps (TNS -102.0 ps): its setup
+repair removed 9 buffers, went to -108.8 ps and came back. One of the
+removed buffers joined four copies of one tag gate on one enable net:
+
+.. code-block:: text
+
+   u_vb_tags.g_set[44].g_tag[3].u_tag_gate enable, after the second repair
+   driver load_slew24986 (BUFx12f) at x = 45.7 um
+   loads  u_icg_4_3_1 at x = 58.2 um, u_icg_4_3_2 at 113.9, u_icg_4_3_3 at 153.6, u_icg_4_3_4 at 185.4
+   71.3 fF, 479.6 ps edge and 159.9 ps of wire at the last copy's ENA at SS
+
+The tree stage had left that buffer with two loads (14.7 fF). Design
+repair runs before setup repair in the round, so it did not see the
+joined net, whose edge is above the 320 ps limit. Detailed routing had
+started on this database; it was stopped after two minutes. The second
+repair's setup repair now removes no buffers, as the first repair's has
+not since commit 7205f72 (commit c4bb9b0), and the final revision's second
+repair was run again from the same global routing database: one round,
+-63.1 ps to +0.1 ps, TNS 0, hold +7.9 ps at FF, no overflow. The base
+revision reached its second repair after the change, so both revisions'
+second repairs ran at commit c4bb9b0, whose other flow files equal those
+of commit 72aac57.
