@@ -498,3 +498,43 @@ give.
      - --
      - --
      - 47.0% at placement
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, final revision, second repair at commit 72aac57 (stopped in detailed routing)
+     - global route, second repair
+     - -66.7
+     - -102.0
+     - +6.9
+     - 0
+     - --
+     - --
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, final revision, second repair with no buffer removal (commit c4bb9b0)
+     - global route, second repair
+     - +0.1
+     - 0
+     - +7.9
+     - 0
+     - --
+     - --
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, base revision, commit c4bb9b0
+     - global route, second repair
+     - -0.9
+     - -1.2
+     - -6.0
+     - 0
+     - --
+     - --
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, final revision
+     - detailed route, ECO in place, own extraction
+     - +1.1
+     - 0
+     - +1.0
+     - 0
+     - 0 after 7 iterations
+     - 52.5%
+   * - `eleventh_pass <eleventh_pass.rst>`_, run N, base revision
+     - detailed route, ECO in place, own extraction
+     - +0.4
+     - 0
+     - +0.1
+     - 0
+     - 0 after 10 iterations
+     - 53.5%

@@ -93,3 +93,92 @@ repair was run again from the same global routing database: one round,
 revision reached its second repair after the change, so both revisions'
 second repairs ran at commit c4bb9b0, whose other flow files equal those
 of commit 72aac57.
+
+Final revision: detailed routing, ECO and GDS
+---------------------------------------------
+
+Detailed routing began at 01:23 and wrote its database at 01:58: no
+violation after 7 iterations (32 minutes of routing at 12 threads, 24.2 GB
+at peak). The in-place ECO and the final stage wrote the final database
+and GDS at 02:21, 2 h 28 min after the start of run N.
+
+.. code-block:: text
+
+                                       run N final
+   routed, own extraction: func setup  -37.5 ps (TNS -1,054.8 ps)
+   routed, own extraction: hold, FF    +1.0 ps (both modes)
+   ECO in place                        161 threshold swaps for setup, none for hold, no register swap
+   after the ECO: func setup, SS       +1.1 ps (TNS 0)
+   after the ECO: hold, FF             +1.0 ps (both modes)
+   after the ECO: shift setup, SS      +188.0 ps
+
+One OpenSTA session read the final database at TT with the ``func``
+constraints, propagated clocks and the kit's extraction rules, the way the
+clock tree report extracts: the worst register clock pin read 55.2 ps
+(``u_vb_tags.g_set[55].g_tag[3].tag_q[27]``), with no pin above 60 ps;
+run K's final revision read 68.2 ps the same way and sign-off 68.153 ps.
+That session is not a project check and its script is not in the
+repository; the figure that counts is sign-off's ``clocks``. On that
+reading and the ECO's hold figure, the final revision's rows for TT
+clock-pin slew and FF hold left signoff/pending before its sign-off run.
+
+The project's own checks on the final revision's final database, run as
+the sign-off target runs them (``CLOCK_STAGE=final`` and the final netlist
+with the tree stage's chain table), at commit 0afacec:
+
+.. code-block:: text
+
+   check                   run N final revision
+   clock tree, SS          insertion delay 334.9 ps (at most 350), skew 68.3 ps (at most 80): PASS
+   clock tree, FF          insertion delay 240.4 ps, skew 52.3 ps: PASS
+   utilization             52.5 % (42 to 56 %): PASS
+   SLVT share              6.4 % of 111,227 cells (at most 25 %): PASS
+   scan shift              17 chains, 1,889 cycles on the final netlist: PASS
+   four-state              12 control outputs known in 532 checks: PASS
+
+Base revision: detailed routing, ECO and GDS
+--------------------------------------------
+
+The base revision left global routing at -0.9 ps (TNS -1.2 ps) after two
+rounds of the second repair (-77.4 ps and TNS -12,774 ps before them) and
+-6.0 ps of hold at FF, on buffer write-data inputs of the payload SRAMs
+(``u_vb_data.stage_data_q`` to ``u_vb_bank[7]``), which the second repair
+does not repair. Detailed routing waited for the final revision's under
+the route lock, began at 01:58 and wrote its database at 02:46: no
+violation after 10 iterations (41 minutes of routing at 12 threads, 24.9
+GB at peak). The final database and GDS were written at 03:06, 3 h 13 min
+after the start of run N.
+
+.. code-block:: text
+
+                                       run N base
+   routed, own extraction: func setup  -37.8 ps (TNS -937.4 ps)
+   routed, own extraction: hold, FF    -8.6 ps (both modes)
+   ECO in place                        57 threshold swaps, 24 of them for hold, no register swap
+   after the ECO: func setup, SS       +0.4 ps (TNS 0)
+   after the ECO: hold, FF             +0.1 ps (both modes)
+   after the ECO: shift setup, SS      +243.4 ps
+
+The project's own checks on the base revision's final database, run the
+same way at commit 0afacec:
+
+.. code-block:: text
+
+   check                   run N base revision
+   clock tree, SS          insertion delay 349.9 ps (at most 350), skew 78.1 ps (at most 80): PASS
+   clock tree, FF          insertion delay 261.7 ps, skew 69.7 ps: PASS
+   utilization             53.5 % (42 to 56 %): PASS
+   SLVT share              7.4 % of 115,361 cells (at most 25 %): PASS
+   scan shift              17 chains, 1,898 cycles on the final netlist: PASS
+   four-state              12 control outputs known in 532 checks: PASS
+
+The base revision's insertion delay at SS keeps 0.1 ps of its limit and
+its skew 1.9 ps.
+
+``make compare-revisions`` on the two final databases: PASS, the 11
+macros and the 40 supply groups (wires by layer and vias by kind, VDD and
+VSS) identical.
+
+The layout pictures runs/etawah_ha_final.png and
+runs/etawah_ha_fwd_final.png are run N's final databases (``make
+final-picture`` in each revision's build folder).

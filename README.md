@@ -6,51 +6,45 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 <img src="runs/etawah_ha_final.png" alt="Base revision, routed" width="480">
 
-The picture is the base revision's final database from run K, of the mended RTL.
+The picture is the base revision's final database from run N (runs/eleventh_pass.rst), of the present sources.
 
-**Status: not signed off, and no release.** The present sources have no finished layout. Run N (runs/eleventh_pass.rst) lays out both revisions from synthesis at commit 72aac57 and was in the clock tree stage at this commit; it has no routed database and no sign-off yet. Run K (runs/ninth_pass.rst) is the last layout with sign-off runs: both revisions of the mended RTL, started from commit f1dbdd5 and finished on a checkout of commit 83a8777, whose flow, constraints, RTL and patches equal f1dbdd5's. Both revisions are routed with no marker and written to GDS, and their own checks pass (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state). Sign-off (`signoff run` with `--record`) on run K's final databases found four misses. Each now has a change in the sources. Run M (runs/tenth_pass.rst), from synthesis at commit 6657982, took its final revision to GDS (+1.1 ps setup at SS and +0.1 ps hold at FF on the flow's own extraction after the in-place ECO); a sign-off run of it failed `structure`, because synthesis's keep on every flip-flop also kept flip-flops that nothing reads, so inputs listed as unread reached them. Synthesis removes those flip-flops since commit 72aac57, and run N starts again from synthesis. The four misses of run K:
+**Status: not signed off, and no release.** Run N is the layout of the present sources for both revisions. Its stages from synthesis to global routing's first repair ran from commit 72aac57, and its second global-routing repair onward from commit c4bb9b0, whose flow files differ from 72aac57's only in that repair (it removes no buffers); the final revision's second repair ran once at 72aac57, was stopped in detailed routing and ran again at c4bb9b0. Both revisions are routed with no violation and written to GDS; after the in-place ECO the flow's own extraction reads +0.4 ps setup at SS and +0.1 ps hold at FF on the base revision and +1.1 ps and +1.0 ps on the final revision. The project's own checks pass on both final databases (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state), and `make compare-revisions` finds the 11 macros and 40 supply groups identical. Sign-off (`signoff run` with `--record`) on both final databases had not ended at this commit; the checks that have reported pass, `rtl` and `gatesim` among them on the final revision (runs/eleventh_pass.rst).
 
-- `shift` setup on every path from `test_mode` (-4.020 ns at SS on the base revision, -4.072 ns on the final revision): the `shift` constraints timed `test_mode` as a test input with 2,250 ps of input delay, so its paths into the AHB slave fell under the 1,176 ps clock-crossing bound. They now bound it as the static input that it is, like the asynchronous resets, and the flow's stages no longer keep the `func` case analysis when they switch to `shift` (flow/modes.tcl). Sign-off's `slack` on run K's databases with the present constraints passes every `shift` setup item (+156.3 ps at SS on the base revision, +249.9 ps on the final revision), and the `shift` views written from them time the registers behind clock gates.
-- `rtl` on the base revision: the RTL registers without a partner in the netlist were those that synthesis had merged with an identical register of another unit. Synthesis now keeps flip-flops apart and removes, after mapping, those that nothing reads; `rtl` passes on the synthesised netlists of both revisions of commit 72aac57 (sign-off `rtl` alone on each, read into its floorplan database), and the pending row of this miss has left signoff/pending.
-- Clock-pin slew at TT on run K's final revision: 68.2 ps at worst on the flow's own extraction (13 pins over 60 ps), from tag gate parts of 13 to 17 registers within 26 um that the split rule kept whole and a slot gate hung on a branch net of the tree (77.3 ps). The tree stage's change for both is measured only on placement parasitics so far; insertion delay and skew keep 6 to 10 ps and 5 to 10 ps of margin, and the extra gate copies may use some of it.
-- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints, on memory read-data and write-data registers whose hold cells are of the slowest flavour already; no change was made for it. Run M's final revision reads +0.1 ps on the flow's own extraction after its ECO (-3.7 ps routed, 11 threshold swaps for hold), not yet signed off.
-
-Run K's base revision, complete sign-off run: **SIGNOFF FAIL**, 25 checks pass, `rtl` and `slack` (`shift`) fail, and `goals` is open on the request rate; its figures are recorded in runs/signoff.csv. The final revision's complete sign-off run was stopped by the end of its session; the checks that had reported are listed in runs/ninth_pass.rst. Sign-off's timing checks (`slack`, `sdc`, `constrained`, `exceptions`, `clocks`) on run K's final revision with the present constraints fail only on that revision's two pending rows (hold at FF, clock-pin slew at TT 68.153 ps). signoff/pending keeps run K's misses on the final revision that no later layout has yet shown mended (clock-pin slew at TT and hold at FF) and the request rate; the `shift` rows left it with the new constraints, under which nothing on run K's databases fails, and the base revision's `rtl` row left it once `rtl` passed on run N's synthesised netlist.
-
-Run J (runs/eighth_pass.rst) is the last layout whose sign-off runs ended on both revisions; it is of the RTL before the mends, with `shift` constraints that held `test_mode` at 1, so about four fifths of the registers were untimed in `shift`. Its base revision read SIGNOFF FAIL on clock-pin slew at TT (63.972 ps) and its final revision SIGNOFF OPEN on the same item (61.672 ps).
+Run K (runs/ninth_pass.rst), both revisions of the mended RTL started from commit f1dbdd5 and finished on a checkout of commit 83a8777, is the last layout whose sign-off runs reported in full or in part. Its base revision read SIGNOFF FAIL on `rtl` (registers merged across units by synthesis) and `shift` setup from `test_mode` (-4.020 ns under shift constraints since replaced); its final revision's run did not end, and its timing checks with the present constraints fail hold at FF (-4.557 ps) and clock-pin slew at TT (68.153 ps). Each of these has a change in the sources since, and run N's own figures for them are: `rtl` passes on both synthesised netlists and on the final revision's final netlist; `shift` setup +243.4 ps (base) and +188.0 ps (final revision) at SS; clock-pin slew at TT 55.2 ps at worst on the final revision (one OpenSTA session, not a project check); hold at FF +1.0 ps on the final revision. signoff/pending holds the workload request rate of both revisions, which is not met.
 
 Release 1.0 is not made and `v1.0` is not tagged: a release allows nothing open, the present sources have no signed-off layout, and the workload run's request rate misses its target on both revisions. Earlier runs: run F (runs/fourth_pass.rst) took both revisions to GDS through a patch stage that has since been moved ahead of detailed routing (run G, runs/fifth_pass.rst); run H (runs/sixth_pass.rst) sized each gate copy for its load; run I (runs/seventh_pass.rst) first built the base revision on the flow of main, and run J repeats it.
 
 ## Targets
 
-Figures name the run that made them. Layout figures are run K's (runs/ninth_pass.rst), of the mended RTL with the flow, constraints and synthesis of commit f1dbdd5, before the changes that run M carries. "Sign-off" marks a figure from the `signoff` command's complete run with `--record` on run K's final database; the final revision's run was stopped by the end of its session, so its column gives the flow's own figures where sign-off's had not reported. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. Bench figures are from `make sim` and `make fwd-sim` at commit 645a0ca (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them.
+Figures name the run that made them. Layout figures are run N's (runs/eleventh_pass.rst), of the present sources, with the stages' commits as in the status above. "Sign-off" marks a figure from the `signoff` command's complete run with `--record` on run N's final database; where that run had not ended at this commit, the flow's own figures are given and marked so. Own-extraction figures are from OpenROAD's extraction with the kit's rules, not sign-off's. Bench figures are from `make sim` and `make fwd-sim` at commit 645a0ca (the mended RTL, and the bench with the workload run at the specification's latencies), and for the final revision from the patches of eco/fwd/ on them.
 
 | target | limit | `etawah_ha` | `etawah_ha_fwd` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1176 ps | `func` met: +0.185 ps (sign-off `slack`); `shift`: -4,020 ps on paths from `test_mode` under run K's constraints, +156.3 ps under the present ones (sign-off `slack` alone on run K's database) | `func` met: +2.874 ps (sign-off `slack`); `shift`: -4,072 ps on paths from `test_mode` under run K's constraints, +249.9 ps under the present ones (sign-off `slack` alone on run K's database) |
-| hold at FF | 0 ps | met: +0.008 ps in both modes (sign-off `slack`) | not met: -4.557 ps in both modes on 14 endpoints (sign-off `slack`, pending); run M: +0.1 ps after the ECO on own extraction, not signed off |
-| slew | at most 0.32 ns | met (sign-off `electrical`) | met (sign-off `electrical`) |
-| AHB clock | 5.0 ns | met in `func`; in `shift` see the core clock row (sign-off `slack`) | as for the base revision (sign-off `slack`) |
-| clock insertion delay | at most 350 ps | met: 340.1 ps at SS, 255.0 ps at FF (own extraction) | met: 343.6 ps at SS, 247.7 ps at FF (own extraction) |
-| clock skew | at most 80 ps | met: 75.2 ps at SS, 69.1 ps at FF (own extraction) | met: 70.6 ps at SS, 54.2 ps at FF (own extraction) |
-| clock-pin slew at TT (sign-off) | at most 60 ps | met: 51.348 ps at worst (sign-off `clocks`) | not met: 68.2 ps on own extraction (pending); the tree stage's change for it is not yet measured routed |
-| utilization, routed | 42 to 56% | 53.3% | 52.5% |
-| SLVT share | at most 25% of cells | 6.3% | 5.8% |
-| detailed route | no violation | 0 after 10 iterations (1 h 17 min at 12 threads) | 0 after 8 iterations (1 h 13 min at 12 threads) |
-| DRC, kit deck (sign-off) | nothing beyond a stock block | passes (sign-off `drc`, 107 of 532 windows) | passes (sign-off `drc`, 107 of 532 windows) |
-| LVS (sign-off) | clean | passes (sign-off `lvs`) | passes (sign-off `lvs`) |
-| final netlist against the RTL (sign-off) | proved or simulated equal | not met in run K: 241 registers, 54 macro inputs and one output (sign-off `rtl`, pending); the synthesised netlists of commit 72aac57 pass (sign-off `rtl` alone) | passes (sign-off `rtl`; 72 of 77,752 compare points on random cycles) |
-| static IR drop | at most 3% per rail | passes: 1.54% (9.69 mV) (sign-off `ir`) | not yet reported |
+| core clock at SS, 0.63 V, 100 C | 1176 ps | own extraction after the ECO: `func` +0.4 ps, `shift` +243.4 ps; sign-off not ended | met in both modes (sign-off `slack`); own extraction after the ECO: `func` +1.1 ps, `shift` +188.0 ps |
+| hold at FF | 0 ps | own extraction after the ECO: +0.1 ps in both modes; sign-off not ended | met in both modes (sign-off `slack`); own extraction after the ECO: +1.0 ps |
+| slew | at most 0.32 ns | sign-off not ended | met (sign-off `electrical`) |
+| AHB clock | 5.0 ns | sign-off not ended | met in both modes (sign-off `slack`) |
+| clock insertion delay | at most 350 ps | met: 349.9 ps at SS, 261.7 ps at FF (own extraction) | met: 334.9 ps at SS, 240.4 ps at FF (own extraction) |
+| clock skew | at most 80 ps | met: 78.1 ps at SS, 69.7 ps at FF (own extraction) | met: 68.3 ps at SS, 52.3 ps at FF (own extraction) |
+| clock-pin slew at TT (sign-off) | at most 60 ps | sign-off not ended | 55.2 ps at worst on own extraction (one OpenSTA session); sign-off not ended |
+| utilization, routed | 42 to 56% | 53.5% | 52.5% |
+| SLVT share | at most 25% of cells | 7.4% | 6.4% |
+| detailed route | no violation | 0 after 10 iterations (41 min at 12 threads) | 0 after 7 iterations (32 min at 12 threads) |
+| DRC, kit deck (sign-off) | nothing beyond a stock block | sign-off not ended | passes (sign-off `drc`, 107 of 532 windows) |
+| LVS (sign-off) | clean | sign-off not ended | passes (sign-off `lvs`) |
+| final netlist against the RTL (sign-off) | proved or simulated equal | passes on the synthesised netlist (sign-off `rtl` alone); final netlist: sign-off not ended | passes (sign-off `rtl`; 6 of 77,536 compare points on random cycles) |
+| final netlist in simulation (sign-off) | the bench passes | sign-off not ended | passes (sign-off `gatesim`, synthesised and final netlists) |
+| static IR drop | at most 3% per rail | sign-off not ended | sign-off not ended |
 | outline | 275.40 x 183.60 um | 275.40 x 183.60 um | passes sign-off's `frozen` check |
 | request to snoop | at most 4 cycles | 3 | 3 |
 | buffer hit to data | at most 7 cycles | 7 | 7 |
 | requests accepted | 100 per 100 cycles | not met: 79, worst 100-cycle window 76 (workload run, pending) | not met: 79, worst window 76 (pending) |
 | buffer line transfers | 100 per 100 cycles | 100 (WB burst into a drained buffer) | 100 |
 | crossing writeback's data to the requester's data | final revision: at most 16 cycles | 17 | 6 |
-| cells after synthesis | 1.5 x 96,000 | 86,653 (sign-off `size`) | 84,533 (sign-off `size` passes) |
-| coverage | 90% of lines and branches | passes (sign-off `coverage`) | passes (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 | passes (sign-off `mutants`) | passes (sign-off `mutants`) |
-| power at the signed-off period | (figure only) | 99.8 mW (sign-off `power`, estimate) | `power` passes; figure at the run's end, not yet written |
+| cells after synthesis | 1.5 x 96,000 | 86,501 (sign-off `size` passes) | 84,639 (sign-off `size` passes) |
+| coverage | 90% of lines and branches | sign-off not ended | passes (sign-off `coverage`) |
+| mutants | 26 of 30, 14 of 20 | sign-off not ended | passes (sign-off `mutants`) |
+| power at the signed-off period | (figure only) | sign-off not ended | `power` passes; figure at the run's end |
 
 Bench figures come from `make sim` and `make fwd-sim` (runs latency and workload). The workload run offers one request a cycle from two sockets, a RdUnique of a buffered line in even cycles and a whole-line writeback in odd ones, with the bench latencies of the interface specification (snoop answers 12 cycles after the snoop, WbData 12 cycles after the grant, CompAck 8 cycles after the data). It accepts 79 requests per 100 cycles, not 100. A read is allocated an entry only while more than eight are free, writeback entries counted, so reads and writebacks together hold about 23 entries, against the 25.5 that one request a cycle needs at these lifetimes (specification, Entries and throughput). With WbData one cycle after the grant the same run accepts 100 per 100. A mix of reads that all miss the buffer would reach about 0.39 reads a cycle by the same arithmetic; that figure is not measured.
 
@@ -60,27 +54,23 @@ Closed:
 - Interface specification, specification, design review table (R1 to R19, m1 to m10) and integration notes for both revisions (doc/).
 - Two Murphi protocol models (`make model`, 21 checks), with each counterexample turned into a rule of the interface specification and a bench case; the final revision's forwarding rule is checked with three sockets.
 - RTL of every unit at full size, frozen at commit 16f1968 and mended at commit f1dbdd5, and a self-checking bench of twelve runs with a transaction-level reference model; all twelve runs pass in both revisions at commit 645a0ca. The mutant draw on the mended RTL left three survivors, each now caught by a case at the ports (all 30 caught by `signoff run --only mutants` on the RTL and bench of commit 645a0ca). Each of the four mends has a case at the ports (doc/verification.rst, Port rule cases) that fails on the RTL before the mend and passes after it, on both revisions. The one survivor of sign-off's mutant draw on the final revision in run F (the write acceptance's `port_wdata_valid` inverted) is caught since commit d8bf9e3 by a drain case with the memory controller ready only beside a valid beat, shown on a mutated copy of each revision.
-- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes, detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift`, and bound `test_mode` as a static input; the flow's stages lift one mode's case analysis before they read the other's (both new after run K). A wide gate part's gate and its second copy sit at the centres of their halves (new in run K), and parts of more than 12 registers over 20 um are split as well (new after run K). Synthesis keeps identical registers of different units apart (new after run K) and removes flip-flops that nothing reads after mapping (new after run M).
-- Stages that run K does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
-- Both revisions of run K (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
-- Sign-off on run K's base revision: `lock`, `size`, `design`, `structure`, `equiv`, `bench`, `grid`, `coverage`, `placement`, `crossings`, `lvs`, `gatesim`, `drc`, `mutants`, `macros`, `parasitics`, `electrical`, `corners`, `power`, `exceptions`, `constrained`, `clocks` (clock-pin slew at TT 51.348 ps, the miss of run J mended), `sdc`, `ir` and `routing` pass, and `slack` in `func` (runs/ninth_pass.rst). Run J's sign-off (runs/eighth_pass.rst) is of the RTL before the mends.
-- Comparison of the two revisions' final databases (`make compare-revisions`): on run J the 11 macros and 40 supply groups are identical (runs/revision_compare.rst); it was not run on run K.
-- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Views written from run K's final databases with the present constraints pass all 90 read-back checks for each revision; their `shift` views time the registers behind clock gates (+156.32 ps and +249.86 ps of `shift` setup at SS), and the final revision's FF views carry its pending hold miss (-4.56 ps). No views were written from run M.
+- Flow scripts from synthesis to GDS: floorplan, power grid, scan flop swap, placement, scan stitching (16 `clk` chains and one `hclk` chain) with a buffer at every port, clock tree with gate copies and enable buffer trees and the scan chains reordered by leaf net, global route with design, setup and hold repair on parasitics fitted to extraction, a second design and setup repair on the final global routes (neither setup repair removes buffers), detailed route with V1 keep-outs, an in-place ECO (threshold swaps for setup and hold on the routed extraction, launch registers included), fill, DEF and GDS. The `shift` constraints hold only `test_se` and the resets by case analysis, so sign-off times the registers behind clock gates in `shift`, and bound `test_mode` as a static input; the flow's stages lift one mode's case analysis before they read the other's (both new after run K). A wide gate part's gate and its second copy sit at the centres of their halves (new in run K), and parts of more than 12 registers over 20 um are split as well (new after run K). Synthesis keeps identical registers of different units apart (new after run K) and removes flip-flops that nothing reads after mapping (new after run M).
+- Stages that run N does not use stay in the tree, off by default and outside CI: the patch stage of run F (`PATCH=1`; leaf buffers, long-net buffers and hold repair on the routed extraction, then a second full detailed route), which ran at commits 7ef477e and 3fbe361 (runs/fourth_pass.rst), and the clock leaf stage (`LEAF=1`, `make leaf`; runs/leaf_stage.rst), which ran at commit 8f086a2 on run J's base revision and did not route without markers.
+- Both revisions of run N (the present sources) routed with no router violation in the frozen outline and written to GDS. Scan shift through every chain, the four-state run, the clock tree at SS and FF, utilization and SLVT share pass on both final databases.
+- Sign-off on run N's final revision, checks that had reported at this commit: `lock`, `size`, `structure`, `design`, `frozen`, `equiv`, `crossings`, `lvs`, `rtl`, `coverage`, `bench`, `gatesim`, `power`, `parasitics`, `electrical`, `corners`, `slack` (39 items, both modes), `placement`, `grid`, `drc` and `mutants` pass. On the base revision: `lock`, `size`, `structure`, `design`, `equiv`, `grid` and `placement` pass. Run K's sign-off (runs/ninth_pass.rst) is of an earlier layout of the mended RTL.
+- Comparison of the two revisions' final databases (`make compare-revisions`): on run N the 11 macros and 40 supply groups are identical (runs/eleventh_pass.rst).
+- Hand-off views for each revision in a folder of its own (`make views`, `make fwd-views`, `make all-views`), each view read back by the tool that would use it. Views written from run K's final databases with the present constraints passed all 90 read-back checks for each revision. Views of run N's final revision were being written at this commit; none of its base revision yet.
 - Both revisions share their sign-off tables (signoff/etawah_ha.implementation.toml); the final revision has a goal of its own on the forwarded line's latency, and CI runs its function and early checks.
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- A layout and sign-off of the present sources: run N (from commit 72aac57, runs/eleventh_pass.rst) was in the clock tree stage of both revisions at this commit. Its sign-off must show each of run K's misses below mended; the pending rows of those that it mends must then leave signoff/pending before the run, since a row with nothing under it fails. Run M's layouts are of a synthesis that kept unloaded flip-flops and fail sign-off's `structure`.
+- Sign-off of run N: both complete runs (`signoff run` with `--record`) had not ended at this commit. A row of signoff/pending under which nothing fails would fail the run, so the rows of run K's misses that run N's own figures show mended (base `rtl`, the final revision's clock-pin slew at TT and hold at FF) left signoff/pending before the runs started.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
-- `shift` setup on paths from `test_mode` in run K (base revision -4,020 ps at SS, final revision -4,072 ps): mended in the constraints and the flow's sessions after run K, and passed by sign-off's `slack` on run K's databases of both revisions; not yet signed off on a layout made with them.
-- `rtl` on run K's base revision: the check could not pair registers that synthesis had merged across units. Synthesis keeps them apart since commit 6657982, and `rtl` passes on the synthesised netlists of commit 72aac57; not yet run on a final netlist.
-- Hold at FF on the final revision: -4.557 ps at sign-off on 14 endpoints (-5.0 ps after the in-place ECO on own extraction), on `u_mem_port.rdata_pin_q` registers fed from `mc_rdata` and on `wdata_skid_q`; the in-place ECO has no swap left, and a repair with new hold cells and a routing ECO was not made.
-- Clock-pin slew at TT on the final revision: 68.2 ps at worst on tag registers on the flow's own extraction; the base revision reads 51.3 ps the same way, and sign-off's `clocks` passes it at 51.348 ps. The tree stage now places a wide part's gate and its copy at the centres of their halves; why the final revision's tag leaves read worse was not looked into.
-- Setup and hold margins at sign-off on run K's base revision are a fraction of a picosecond (+0.185 ps, +0.008 ps): the ECO stops at a zero target on its own extraction. Run M's final revision leaves its ECO at +1.1 ps and +0.1 ps.
-- Global routing's second repair keeps a round that did not gain: run M's final revision read -22.2 ps before its one round and -25.9 ps after it. Global routing's overflow check reads the router's congestion report, which the reroute after repair did not write when it reported congestion (run M's first base attempt); that attempt stopped at a later step, but the check itself would not have failed.
+- Setup and hold margins are small: the ECO stops at a zero target on its own extraction, and run N's base revision leaves it at +0.4 ps setup and +0.1 ps hold, with 0.1 ps of insertion-delay margin at SS (349.9 ps) and 1.9 ps of skew margin.
+- Global routing's second repair keeps a round that did not gain (run M's final revision: -22.2 ps before its one round, -25.9 ps after it). Global routing's overflow check reads the router's congestion report, which the reroute after repair did not write when it reported congestion (run M's first base attempt); that attempt stopped at a later step, but the check itself would not have failed. Hold is not repaired after the second repair: run N's base revision left global routing at -6.0 ps of hold at FF, and the ECO's threshold swaps mended it (+0.1 ps).
 - The tree stage's hold repair puts hold cells on launch registers whose other loads are setup-critical: in run M's base revision a 131 ps cell on `snoop_line[22]` sits on the tag compare path into the tag gate enables, the worst path of the tree and global routing stages.
-- `make signoff` end to end: it does not fit in one session on this machine. Synthesis to global routing takes about 2 h 30 min for both revisions side by side; the two detailed routes must take turns (about 1 h 30 min each with pin access at 12 threads); each sign-off run takes about 2 h 30 min to 3 h. Run K ran it in parts over two sessions.
-- Hold cells: the tree and its repair add 9,676 cells in `func` on run K's base revision and 9,353 on the final revision.
+- `make signoff` end to end has not run as one command since run J. In run N, synthesis to GDS took 2 h 28 min for the final revision and 3 h 13 min for the base revision, side by side, with the two detailed routes taking turns under the route lock; each sign-off run takes about 3 h beside it.
+- Hold cells: the tree and its repair add 9,854 cells in `func` on run N's base revision and 9,724 on the final revision.
 
 ## Tools
 
