@@ -182,3 +182,48 @@ VSS) identical.
 The layout pictures runs/etawah_ha_final.png and
 runs/etawah_ha_fwd_final.png are run N's final databases (``make
 final-picture`` in each revision's build folder).
+
+Hand-off views
+--------------
+
+``make fwd-views THREADS=2 VIEWS_JOBS=2`` on the final revision's final
+database and ``make views`` on the base revision's, at commit 0afacec,
+beside their sign-off runs: 18 and 19 minutes, read-back 90 PASS, 0 FAIL
+on each. Each corner's views were written in a session of their own. The
+read-back of the written netlist, SPEF and SDC:
+
+.. code-block:: text
+
+   revision, mode    setup, SS     hold, SS     setup, FF     hold, FF
+   base, func        +0.45 ps      +14.74 ps    +281.79 ps    +0.09 ps
+   base, shift       +243.42 ps    +14.74 ps    +607.96 ps    +0.09 ps
+   final, func       +1.13 ps      +18.56 ps    +270.10 ps    +1.01 ps
+   final, shift      +187.99 ps    +18.56 ps    +669.76 ps    +1.01 ps
+
+Sign-off
+--------
+
+Both complete sign-off runs (``signoff run`` with ``--record`` and ``-j
+6``) ran at commit 0afacec on run N's final databases, in the build folder
+of run N, side by side with each other and with the views. signoff/pending
+then held only the request rate of both revisions.
+
+The final revision's run (1 h 41 min):
+
+.. code-block:: text
+
+   SIGNOFF OPEN etawah_ha_fwd (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  goals        6 of 7 items passed
+           fail bench_req_rate_pct: 79 (at least 100) [open: ...]
+   PASS  rtl          7 of 7 items passed (6 of 77,536 compare points on 20,000 random cycles)
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        39 of 39 items passed       setup +1.134 ps at SS, hold +1.012 ps at FF
+   PASS  clocks       16 of 16 items passed       slew/func/TT 55.16 ps (at most 60), u_vb_tags.g_set[55].g_tag[3].tag_q[27]_reg/CLK
+   PASS  ir           2 of 2 items passed         VDD 1.29 %, VSS 1.54 % (9.68 mV)
+   PASS  drc          3 of 3 items passed         107 of 532 windows
+   figures: power_mw=99.551 synth_cells=84628 wire_length_um=1.1902e+06 timed_endpoints=1.1213e+05 exceptions=14
+
+Every other check passed: lock, size, structure, design, frozen, equiv,
+crossings, lvs, coverage, bench, power, parasitics, electrical, corners,
+placement, grid, mutants, exceptions, constrained, sdc, macros and
+routing. Its only open item is the request rate, which is not met.

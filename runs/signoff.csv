@@ -18,20 +18,20 @@ etawah_ha,synth_cells,86653
 etawah_ha,timed_endpoints,112402
 etawah_ha,wire_length_um,1.22663e+06
 etawah_ha_fwd,bench_crossing_data_latency_cycles,6
-etawah_ha_fwd,bench_req_rate_pct,100
+etawah_ha_fwd,bench_req_rate_pct,79
 etawah_ha_fwd,bench_snoop_latency_cycles,3
 etawah_ha_fwd,bench_vb_hit_latency_cycles,7
 etawah_ha_fwd,bench_vb_line_rate_pct,100
-etawah_ha_fwd,cell_area_um2,19258.1
+etawah_ha_fwd,cell_area_um2,19550.9
 etawah_ha_fwd,core_area_um2,49576.7
 etawah_ha_fwd,die_area_um2,50563.4
-etawah_ha_fwd,excepted_endpoints,496
-etawah_ha_fwd,exceptions,12
-etawah_ha_fwd,hold_slack_ns,0.001711
+etawah_ha_fwd,excepted_endpoints,10748
+etawah_ha_fwd,exceptions,14
+etawah_ha_fwd,hold_slack_ns,0.001012
 etawah_ha_fwd,max_delays_ns,1.176
 etawah_ha_fwd,period_ns,1.176
-etawah_ha_fwd,power_mw,98.7371
-etawah_ha_fwd,setup_slack_ns,0.002551
-etawah_ha_fwd,synth_cells,83868
-etawah_ha_fwd,timed_endpoints,108720
-etawah_ha_fwd,wire_length_um,1.13864e+06
+etawah_ha_fwd,power_mw,99.5512
+etawah_ha_fwd,setup_slack_ns,0.001134
+etawah_ha_fwd,synth_cells,84628
+etawah_ha_fwd,timed_endpoints,112131
+etawah_ha_fwd,wire_length_um,1.1902e+06
