@@ -92,7 +92,11 @@ repair was run again from the same global routing database: one round,
 -63.1 ps to +0.1 ps, TNS 0, hold +7.9 ps at FF, no overflow. The base
 revision reached its second repair after the change, so both revisions'
 second repairs ran at commit c4bb9b0, whose other flow files equal those
-of commit 72aac57.
+of commit 72aac57. The checkout of run N moved to commit 0afacec at 02:25,
+after the final revision's final stage and before the base revision's
+ECO; that commit changes documentation and signoff/pending only, so the
+base revision's ECO and final stage ran on flow files equal to
+c4bb9b0's.
 
 Final revision: detailed routing, ECO and GDS
 ---------------------------------------------
@@ -227,3 +231,44 @@ Every other check passed: lock, size, structure, design, frozen, equiv,
 crossings, lvs, coverage, bench, power, parasitics, electrical, corners,
 placement, grid, mutants, exceptions, constrained, sdc, macros and
 routing. Its only open item is the request rate, which is not met.
+
+The base revision's run (1 h 37 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL etawah_ha (not signed off): 26 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 77.235 ps (at most 60), u_tracker.g_fields[21].line_field_q[33]_reg/CLK; 4 of 25336 pins over
+           fail slew/shift/TT: 77.235 ps (at most 60), u_tracker.g_fields[21].line_field_q[33]_reg/CLK; 4 of 25336 pins over
+   OPEN  goals        bench_req_rate_pct: 79 (at least 100)
+   PASS  rtl          7 of 7 items passed (6 of 77,919 compare points on 20,000 random cycles)
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        39 of 39 items passed       setup +0.449 ps at SS, hold +0.089 ps at FF
+   PASS  ir           2 of 2 items passed         VDD 1.30 %, VSS 1.54 % (9.72 mV)
+   PASS  drc          3 of 3 items passed         107 of 532 windows
+   figures: power_mw=100.68 synth_cells=86490 wire_length_um=1.2584e+06 timed_endpoints=1.1301e+05 exceptions=14
+
+Every other check passed: lock, size, structure, design, equiv, grid,
+placement, bench, coverage, power, macros, crossings, mutants, lvs,
+electrical, parasitics, corners, exceptions, constrained, sdc and
+routing. Its port skew items pass in every corner.
+
+Clock-pin slew at TT, base revision. The same OpenSTA session as for the
+final revision, on the base revision's final database, reads the same
+77.23 ps and the same four pins over 60 ps, all behind one gate copy:
+
+.. code-block:: text
+
+   u_tracker.g_fields[21].u_fields_gate.u_icg_5_2_3 (ICGx5, SLVT) at (225, 107) um
+   gate edge at GCLK 42.1 ps; leaf wire 21.9 fF; six registers from (216, 91) to (238, 120) um
+   line_field_q[33] 77.23 ps, [28] 73.63, [17] 69.34, [30] 68.06, [31] 51.86, [13] 48.18
+
+The gate copy already sits at its registers' centre, so moving it gains
+nothing, and no threshold or size swap shortens the wire. The tree
+stage's split rule splits only parts of more than 12 registers over
+20 um; this part has six registers over 29 um. The next worst part
+(``u_tracker.g_fields[4]``, six registers over 31 um) reads 58.9 ps. The
+mend is a split rule in the tree stage for small parts of wide spread,
+which needs a layout from the tree stage onward; it was not made. The miss
+is listed in signoff/pending with its figure, and a second complete
+sign-off run of the base revision with that row was started at 04:51.
