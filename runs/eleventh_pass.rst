@@ -272,3 +272,13 @@ mend is a split rule in the tree stage for small parts of wide spread,
 which needs a layout from the tree stage onward; it was not made. The miss
 is listed in signoff/pending with its figure, and a second complete
 sign-off run of the base revision with that row was started at 04:51.
+
+The second complete run of the base revision (``signoff run`` with
+``--record`` and ``-j 12``), with that row pending and the database, RTL,
+constraints and every other input unchanged, took 1 h 55 min:
+
+.. code-block:: text
+
+   SIGNOFF OPEN etawah_ha (not signed off): 26 passed; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's in runs/signoff.csv.

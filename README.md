@@ -8,7 +8,7 @@ It comes in two revisions with the same ports, outline, pins, macros and power g
 
 The picture is the base revision's final database from run N (runs/eleventh_pass.rst), of the present sources.
 
-**Status: not signed off, and no release.** Neither revision can read SIGNOFF PASS while the request rate misses its target. Run N is the layout of the present sources for both revisions. Its stages from synthesis to global routing's first repair ran from commit 72aac57, and its second global-routing repair onward from commit c4bb9b0, whose flow files differ from 72aac57's only in that repair (it removes no buffers); the final revision's second repair ran once at 72aac57, was stopped in detailed routing and ran again at c4bb9b0. Both revisions are routed with no violation and written to GDS; after the in-place ECO the flow's own extraction reads +0.4 ps setup at SS and +0.1 ps hold at FF on the base revision and +1.1 ps and +1.0 ps on the final revision. The project's own checks pass on both final databases (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state), and `make compare-revisions` finds the 11 macros and 40 supply groups identical. Sign-off (`signoff run` with `--record`) of the final revision reads **SIGNOFF OPEN**: 28 checks pass, `rtl` and `gatesim` among them, and `goals` is open on the workload request rate (79 per 100 cycles against 100), which signoff/pending lists as not met; its figures are in runs/signoff.csv. The base revision's complete run reads **SIGNOFF FAIL**: 26 checks pass, `rtl`, `gatesim` and `slack` among them, `goals` is open on the same request rate, and `clocks` fails clock-pin slew at TT, 77.235 ps against 60 on four registers behind one gate copy whose six registers lie 29 um apart (runs/eleventh_pass.rst). That miss is now listed in signoff/pending with its figure; its mend is a tree-stage split rule for small, widely spread gate parts, which needs a layout from the tree stage and was not made. A second complete sign-off run of the base revision with that row had not ended at this commit.
+**Status: not signed off, and no release.** Neither revision can read SIGNOFF PASS while the request rate misses its target. Run N is the layout of the present sources for both revisions. Its stages from synthesis to global routing's first repair ran from commit 72aac57, and its second global-routing repair onward from commit c4bb9b0, whose flow files differ from 72aac57's only in that repair (it removes no buffers); the final revision's second repair ran once at 72aac57, was stopped in detailed routing and ran again at c4bb9b0. Both revisions are routed with no violation and written to GDS; after the in-place ECO the flow's own extraction reads +0.4 ps setup at SS and +0.1 ps hold at FF on the base revision and +1.1 ps and +1.0 ps on the final revision. The project's own checks pass on both final databases (clock tree at SS and FF, utilization, SLVT share, scan shift, four-state), and `make compare-revisions` finds the 11 macros and 40 supply groups identical. Sign-off (`signoff run` with `--record`) of the final revision reads **SIGNOFF OPEN**: 28 checks pass, `rtl` and `gatesim` among them, and `goals` is open on the workload request rate (79 per 100 cycles against 100), which signoff/pending lists as not met; its figures are in runs/signoff.csv. The base revision's complete run reads **SIGNOFF FAIL**: 26 checks pass, `rtl`, `gatesim` and `slack` among them, `goals` is open on the same request rate, and `clocks` fails clock-pin slew at TT, 77.235 ps against 60 on four registers behind one gate copy whose six registers lie 29 um apart (runs/eleventh_pass.rst). That miss is now listed in signoff/pending with its figure; its mend is a tree-stage split rule for small, widely spread gate parts, which needs a layout from the tree stage and was not made. A second complete sign-off run of the base revision with that row pending reads **SIGNOFF OPEN**: 26 checks pass, and `clocks` and `goals` are open on the two pending rows alone.
 
 Run K (runs/ninth_pass.rst), both revisions of the mended RTL started from commit f1dbdd5 and finished on a checkout of commit 83a8777, is the last layout whose sign-off runs reported in full or in part. Its base revision read SIGNOFF FAIL on `rtl` (registers merged across units by synthesis) and `shift` setup from `test_mode` (-4.020 ns under shift constraints since replaced); its final revision's run did not end, and its timing checks with the present constraints fail hold at FF (-4.557 ps) and clock-pin slew at TT (68.153 ps). Each of these has a change in the sources since, and run N's sign-off runs pass all four: `rtl` on both final netlists, `shift` setup in `slack` on both revisions, and on the final revision hold at FF (+1.012 ps) and clock-pin slew at TT (55.16 ps). signoff/pending holds the workload request rate of both revisions and the base revision's clock-pin slew at TT, which are not met.
 
@@ -64,7 +64,7 @@ Closed:
 
 Open (each failing sign-off item has its figure in signoff/pending):
 - SIGNOFF PASS on either revision, and release 1.0 with its tag `v1.0`.
-- The base revision's clock-pin slew at TT: 77.235 ps against 60 at sign-off on four registers of `u_tracker.g_fields[21]` behind one gate copy with six registers over 29 um (21.9 fF of leaf wire). The tree stage splits only parts of more than 12 registers over 20 um; a rule for small parts of wide spread needs a new layout from the tree stage. A second sign-off run of the base revision with this row pending had not ended at this commit. The rows of run K's misses that run N's own figures showed mended (base `rtl`, the final revision's clock-pin slew at TT and hold at FF) left signoff/pending before the runs, and both runs passed them.
+- The base revision's clock-pin slew at TT: 77.235 ps against 60 at sign-off on four registers of `u_tracker.g_fields[21]` behind one gate copy with six registers over 29 um (21.9 fF of leaf wire). The tree stage splits only parts of more than 12 registers over 20 um; a rule for small parts of wide spread needs a new layout from the tree stage. The second sign-off run of the base revision, with this row pending, reads SIGNOFF OPEN. The rows of run K's misses that run N's own figures showed mended (base `rtl`, the final revision's clock-pin slew at TT and hold at FF) left signoff/pending before the runs, and both runs passed them.
 - The workload run's request rate: 79 per 100 cycles on both revisions against the target of 100, at the specification's bench latencies (see below the table). Meeting it needs a change to the tracker's allocation rule or its size, which the mends did not make.
 - Setup and hold margins are small: the ECO stops at a zero target on its own extraction, and run N's base revision signs off at +0.449 ps setup and +0.089 ps hold, with 0.1 ps of insertion-delay margin at SS on own extraction (349.9 ps) and 1.9 ps of skew margin.
 - Global routing's second repair keeps a round that did not gain (run M's final revision: -22.2 ps before its one round, -25.9 ps after it). Global routing's overflow check reads the router's congestion report, which the reroute after repair did not write when it reported congestion (run M's first base attempt); that attempt stopped at a later step, but the check itself would not have failed. Hold is not repaired after the second repair: run N's base revision left global routing at -6.0 ps of hold at FF, and the ECO's threshold swaps mended it (+0.1 ps).
